@@ -1,0 +1,60 @@
+# ============================================================================
+# socorro_lpi.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/socorro_lpi.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/socorro_lpi/synth/socorro_lpi.v"
+def   = "build/socorro_lpi/final/socorro_lpi.def"
+gds   = "build/socorro_lpi/final/socorro_lpi.gds"
+
+# ----------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/socorro_lpi_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/socorro_lpi_shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["sim/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "lpi_part"
+lef  = "build/lpi_part/views/lpi_part.lef"
+gds  = "build/lpi_part/final/lpi_part.gds"
+lib  = { slow = "build/lpi_part/views/lpi_part_ss.lib", typical = "build/lpi_part/views/lpi_part_tt.lib", fast = "build/lpi_part/views/lpi_part_ff.lib" }
+
+# ------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous chip reset, released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in scan mode the synchronizer is bypassed and the tester drives the reset directly"
+
+# ------------------------------------------------------------------ scan
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops, lockup latches and chains are added by the layout flow"
