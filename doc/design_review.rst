@@ -1,0 +1,173 @@
+=========================
+Socorro-LPI Design Review
+=========================
+
+1. Review
+=========
+
+The plan was reviewed before design work by engineers who had no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it, recomputed its budgets and reported faults they could show, each with its
+failing case. A second review of the revised plan found five more cases
+(rows 9 to 13). The fixes below are part of the specification.
+
+2. Findings
+===========
+
+The findings are listed below with the bench run or check that covers each.
+Bench runs are named by their ``test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Replay shared the broadcast fan-out. During back-to-back blocks a core
+       that lost credit for 5 cycles went into replay and received nothing
+       until the burst ended. It held its slot, the root waited for that slot
+       at launch 9, and all cores fell to one block per 256 cycles.
+     - high
+     - A separate replay lane (data, slot, version, word index, 16-bit port
+       mask) beside the broadcast word. Each output register picks the
+       broadcast word, the lag-buffer head or the replay word, and the oldest
+       wanted word is served first. A port in replay keeps a constant distance
+       and rejoins at an idle cycle or at a block that excludes it.
+     - ``test=replay``, ``test=workload`` (block_cycles at most 128)
+   * - 2
+     - A staging row holds two words. Reading it once for both delayed the
+       second word, so half the words took 8 cycles to ``u_part3``. Reading it
+       once per word left no cycle in which both SRAMs could take a whole
+       line.
+     - high
+     - Each row is read once per word. Each staging SRAM is read in two cycles
+       of four and written a half-line at a time from a holding register in
+       the others. The 7-cycle count is held by an RTL assertion and by a
+       register count on the flat netlist, since the bench cannot see the read
+       edge.
+     - RTL assertion in all bench runs, netlist register count in
+       ``make signoff``, ``test=workload`` (fill during a burst)
+   * - 3
+     - The locked cell ceilings (138,000 and 70,000) are twice the planned
+       sizes, so the size check passes a design far above its estimate.
+     - medium
+     - None. The ceiling is set at twice each level's estimate because
+       synthesis settings alone move the count by about half. The planned
+       sizes are the project's own figures, set by ``LAG_DEPTH`` and reported
+       from the first synthesis.
+     - cell counts of each synthesis run in ``runs/`` and the README
+   * - 4
+     - Grid 5 was launched twice with its second block still in staging. The
+       first completion matched both, the empty trackers reported drained,
+       and launch 9 overwrote the second grid's arguments.
+     - medium
+     - Drain reports carry the slot version and count only after the last word
+       of that version. A descriptor whose grid ID is bound waits at the head
+       of the queue. A completion for an unbound grid ID sets an error bit and
+       is ignored.
+     - ``test=slots`` (duplicate grid ID, completion before delivery,
+       completion for an unknown grid, completion twice)
+   * - 5
+     - Credits had no bound and no reload. A core that stopped returning
+       credit held its slots and stalled all 64 cores, and an extra pulse
+       overflowed the core's buffer or wrapped the counter.
+     - high
+     - The count saturates at 8 and an extra pulse sets the core's error bit.
+       Clearing the core's enable bit drops its pending words so its slots
+       drain, and ``REPLAY`` shows each port in replay. The reload on enable
+       first planned here was withdrawn (row 9).
+     - ``test=enable`` (dead core disabled and enabled again),
+       ``test=errors`` (extra pulse), ``test=reset`` (credits outstanding)
+   * - 6
+     - Setting an enable bit at word 60 made the port live at once. The core
+       got words 60 to 127 over an older grid's words 0 to 59, and the
+       tracker counted it drained.
+     - medium
+     - A set bit takes effect at the next block's word 0, a cleared bit at
+       once.
+     - ``test=enable`` (set and cleared in mid-block and in mid-replay)
+   * - 7
+     - Reset in mid-traffic. The ready outputs stayed high for the edge after
+       ``rst_n`` fell and a descriptor was taken and lost, a burst cut by
+       reset answered the next read with stale beats, and resetting the
+       host-bus stations dropped the copy engines' words.
+     - medium
+     - ``rst_n`` is asserted with the resets of the AXI4 interconnect and of
+       the cores' write ports. The host-bus stations take no reset. The
+       minimum reset length covers the synchronizer, the reset pipeline and
+       the four stations. The ready outputs were changed again in row 11.
+     - ``test=reset``, ``test=random_reset``, the four-state reset
+       simulation
+   * - 8
+     - Argument length 0 made ARLEN wrap to a 256-beat burst. A length above
+       1984 overran the 2 KB staging block and wrapped the word index over the
+       header.
+     - medium
+     - Length 0 reads nothing and sends the header alone. A length above 1984
+       or a misaligned pointer sends the header alone with an error code and
+       sets the error register. An AXI4 error response sends the block with an
+       error code. A launch always binds a slot and reaches its cores.
+     - ``test=errors`` (lengths 0, 1984, 1985 and 4095, misaligned pointer,
+       SLVERR, DECERR, a burst across 4 KB)
+   * - 9
+     - Enabling a core again reloaded its credits while its buffer was still
+       full, so the port could write past the room the core had.
+     - high
+     - Enabling never reloads. Pulses are counted while the core is disabled,
+       and only reset reloads the count.
+     - ``test=enable``, ``test=reset``
+   * - 10
+     - A slot could be counted drained while its last words were still on the
+       bus to ``u_part3``, and be bound again under them.
+     - high
+     - A partition reports slot s drained for version v only after it has
+       received the last word of v and each enabled port in the block's mask
+       has written its words. The allocator releases the slot only when all four
+       partitions report the slot's current version.
+     - ``test=slots``
+   * - 11
+     - The assertion of ``rst_n`` changed ``desc_ready``, ``cpl_ready`` and
+       ``reg_ack`` between clock edges, at masters that keep running through
+       the reset.
+     - medium
+     - These three are register outputs that fall at the clock edge at which
+       their logic takes reset. ``m_axi_arvalid`` and ``m_axi_rready`` stay
+       gated by the synchronizer, since the interconnect is reset with the
+       design.
+     - ``test=reset``, ``test=random_reset``
+   * - 12
+     - With the ``clk`` pin on the west edge, the clock insertion delay to the
+       far registers used up the output budgets.
+     - high
+     - The budgets count from the mean clock arrival at the registers, and the
+       ``clk`` pin moves to the middle of the south edge so the trunk runs both
+       ways.
+     - flat timing script, sign-off's clocks check
+   * - 13
+     - The block dimension fields of 10, 10 and 6 bits could not hold 1024 or
+       64.
+     - medium
+     - Widened to 11, 11 and 7 bits from reserved bits, holding plain values.
+     - ``test=workload`` (block dimensions 1024, 1024 and 64)
+
+3. Checked and found sound
+==========================
+
+The reviews recomputed the following and found them sound: the four host-bus
+stations and their worst stages (about 590 ps of 667 for ``pass_in_`` and 550
+for ``pass_out_``), the staging SRAM to root path (about 400 ps with the 10%
+derate, an estimate on a typical-only view), station to station (about
+270 ps), the partition fan-out (450 to 550 ps), memory sizes and address
+widths, the descriptor's 256 bits, the 4 KB split with at most 32 beats, pin
+counts on each partition edge and on the west edge of the strip, track use at
+a cut over the SRAMs (about 63%, routable with the M4 share of the buses in the
+port rows), the IR split, and the locked periods, modes, uncertainties, port
+budgets, layers and SRAM powers.
+
+Two notes were kept. The staging column (168 um) nearly fills the strip's
+height. Sign-off's utilization figure counts the SRAMs and reads about 66%
+where the specification's definition reads 56%.

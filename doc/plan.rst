@@ -1,0 +1,857 @@
+=========================
+Socorro-LPI Specification
+=========================
+
+1. Design
+=========
+
+Socorro-LPI writes kernel arguments into the constant banks of 64 cores when a
+kernel is launched. A 256-bit launch descriptor names an argument block in
+command memory. The block is read over AXI4, placed behind a 64-byte header of
+built-in values, held in a staging buffer and broadcast one 128-bit word per
+cycle to four partitions of 16 cores each. A core that runs out of write credit
+falls behind and is brought up to date from its partition's mirror of the
+slots, while the other cores keep the broadcast rate. The die carries two
+Socorro-LPI blocks, one per half.
+
+The design is built in ASAP7 at 1.5 GHz on two levels. The top level
+``socorro_lpi`` holds the launch front end, the staging buffer and the
+broadcast root. The partition ``lpi_part`` is hardened once and placed four
+times, as ``u_part0`` to ``u_part3`` from west to east. The units are listed in
+the table below. Each SRAM, clock gate and synchronizer stands behind a
+wrapper in ``rtl/common``.
+
+=========  ======================  ==============================================  ==============
+Level      Unit                    Function                                        SRAMs
+=========  ======================  ==============================================  ==============
+top        reset synchronizer      asynchronous assertion and synchronous
+                                   release of ``rst_n``, bypassed in scan mode
+top        descriptor queue        intake on ``desc_``, length and alignment       1 x 64x256
+                                   checks, 64-entry FIFO
+top        slot allocator          eight versioned slots, grid ID binding, slot
+                                   limit, release on completion and drain
+top        fetch                   AXI4 read sequence for each descriptor
+top        assembler               header, arguments rotated to byte 64, zero
+                                   fill, 512-bit lines
+top        staging buffer          ring of eight 2 KB blocks in two SRAMs, with    2 x 256x256
+                                   a holding register for each half-line
+top        broadcast root          sends ready blocks one word per cycle
+top        registers               32-bit request/acknowledge port
+partition  pass-through station    one register stage of the 528-bit host bus
+partition  broadcast station       one register stage of the broadcast bus,
+                                   forward copy and local copy
+partition  mirror                  each broadcast word at (slot, word)             4 x 256x128
+partition  replay scheduler        chooses the mirror read for ports in replay
+                                   and drives the replay lane
+partition  core port (16)          credit counter, lag buffer of ``LAG_DEPTH``
+                                   entries, output register on the pins
+partition  slot tracker            per slot and version, whether a port still
+                                   owes words
+=========  ======================  ==============================================  ==============
+
+The lag-buffer depth ``LAG_DEPTH`` of ``lpi_part`` is the sizing parameter. It
+is 4 by default and may be set from 1 to 5 after the first synthesis, to bring
+the partition nearest its planned size. The top level does not override it.
+
+
+2. Operation
+============
+
+A descriptor is taken on ``desc_`` and written into the descriptor queue. The
+descriptor at the head of the queue binds a slot and a staging block (section
+10). The fetch unit then reads its argument block over AXI4 and the assembler
+writes the block into the staging block behind its header. A block is ready
+when all its lines are written.
+
+The broadcast root sends ready blocks in the order of their descriptors, one
+word per cycle, with no idle cycle between blocks. Each word passes the
+broadcast station of each partition. In each partition the word is written
+into the mirror and offered to the 16 core ports. A port writes the word to its
+core when the core is enabled and named in the block's core mask.
+
+When the grid has run, its grid ID arrives on the completion port. The slot is
+released once that completion has been recorded and all partitions report
+the slot drained for its current version. It can then be bound again, with its
+version incremented.
+
+Blocks follow one another without a gap, so a 2 KB block of 128 words reaches
+all 64 cores every 128 cycles while all cores hold credit.
+
+
+3. Descriptor and header
+========================
+
+.. begin formats
+
+The descriptor is 256 bits wide and holds the fields below. Block dimensions
+are plain values, so 1024 fits in x and y and 64 in z. Reserved bits are
+ignored.
+
+=============  =====  ==========================================================
+Bits           Width  Field
+=============  =====  ==========================================================
+[31:0]         32     grid ID
+[63:32]        32     grid dimension x
+[79:64]        16     grid dimension y
+[95:80]        16     grid dimension z
+[106:96]       11     block dimension x
+[117:107]      11     block dimension y
+[124:118]      7      block dimension z
+[127:125]      3      reserved
+[175:128]      48     argument pointer, byte address, must be 4-byte aligned
+[187:176]      12     argument length in bytes, at most 1984
+[191:188]      4      reserved
+[255:192]      64     core mask, bit i for core i
+=============  =====  ==========================================================
+
+A block is a sequence of 128-bit words numbered from 0. Block byte B is held in
+word B/16 at bits [8b+7:8b], where b = B mod 16. Words 0 to 3 hold the header.
+Argument byte j, for j below the length delivered L, is block byte 64 + j. The
+bytes from 64 + L to the end of the block's last word are zero. A block has
+4 + ceil(L/16) words, from 4 to 128.
+
+The header consists of sixteen 32-bit fields. Field f is held in word f/4 at
+bits [32c+31:32c], where c = f mod 4. The fields are listed below.
+
+=====  ====  ========  ========================================================
+Field  Word  Bits      Content
+=====  ====  ========  ========================================================
+0      0     [31:0]    grid ID
+1      0     [63:32]   grid dimension x
+2      0     [95:64]   grid dimension y, zero-extended
+3      0     [127:96]  grid dimension z, zero-extended
+4      1     [31:0]    block dimension x, zero-extended
+5      1     [63:32]   block dimension y, zero-extended
+6      1     [95:64]   block dimension z, zero-extended
+7      1     [127:96]  argument length delivered L in bytes
+8      2     [31:0]    argument pointer [31:0]
+9      2     [63:32]   argument pointer [47:32], zero-extended
+10     2     [95:64]   error code
+11     2     [127:96]  slot in bits [2:0], version in bits [11:8], other bits 0
+12-15  3     [127:0]   zero
+=====  ====  ========  ========================================================
+
+L equals the descriptor's length, except that it is 0 when the error code is 1
+or 2. The error codes are the following.
+
+====  =========================================================================
+Code  Meaning
+====  =========================================================================
+0     no error
+1     argument length above 1984, no read
+2     argument pointer not 4-byte aligned, no read
+3     an AXI4 beat of the block returned SLVERR (first error of the block)
+4     an AXI4 beat of the block returned DECERR (first error of the block)
+====  =========================================================================
+
+The length is checked before the pointer, so a descriptor with both faults
+carries code 1. A misaligned pointer is an error also when the length is 0.
+
+.. end formats
+
+
+4. Fetch
+========
+
+.. begin fetch
+
+A descriptor with a nonzero length and no error code 1 or 2 causes one AXI4
+read sequence. Each beat carries 64 bytes, and byte b of the beat read at
+address A is memory byte A + b. With P the argument pointer, the sequence is
+defined as follows.
+
+* The start address S is P rounded down to a multiple of 64.
+* The number of beats N is ceil((P mod 64 + L) / 64), from 1 to 32.
+* The first burst starts at S with min(N, (4096 - S mod 4096) / 64) beats.
+* If beats remain, a second burst starts at the next 4 KB boundary with the
+  rest.
+* ``m_axi_arlen`` is the number of beats in the burst less one.
+
+A sequence therefore has one or two bursts, each of at most 32 beats and
+neither crossing a 4 KB boundary. Bursts are issued in address order.
+ARSIZE, ARBURST and ARID are not ports. The interconnect ties them to 64 bytes,
+INCR and 0, and read data returns in order because the ID is fixed.
+
+A descriptor with length 0, or with error code 1 or 2, causes no read, and its
+block is the header alone.
+
+A beat answered with SLVERR (``m_axi_rresp`` = 2'b10) or DECERR (2'b11) is
+assembled like any other, with its data as received. The block is delivered in
+full, and its header carries code 3 or 4 for the first error beat of the
+sequence.
+
+.. end fetch
+
+
+5. Assembly
+===========
+
+The assembler builds 512-bit lines, line k holding block words 4k to 4k+3.
+Line 0 is the header. Line k above 0 holds argument bytes 64(k-1) to 64k-1,
+which come from two neighbouring beats when P is not 64-byte aligned. The
+arguments are thereby rotated from their offset in memory to block byte 64.
+Bytes past the argument length are replaced by zeros up to the end of the
+block's last word. The header line is written last, because the error code is
+known only after the last beat.
+
+
+6. Staging buffer
+=================
+
+The staging buffer is a ring of eight 2 KB blocks held in two fakeram7_256x256
+SRAMs, ``u_stage_lo`` and ``u_stage_hi``. Line k of staging block b is row
+32b + k in both SRAMs. The row of ``u_stage_lo`` holds words 4k (bits [127:0])
+and 4k+1 (bits [255:128]), and the row of ``u_stage_hi`` holds words 4k+2 and
+4k+3.
+
+The root reads one word per cycle and reads a row once for each of its two
+words, so no word waits in a register on its way out. While a block is
+sent, each SRAM is read in two cycles of four. A run of short blocks can
+stretch this to four reads in a row on ``u_stage_lo``, because each block
+starts there.
+
+The assembler's line is split into two half-lines, and each is held in a
+holding register until its SRAM has a cycle without a read. The two halves may
+be written in the same cycle or in different cycles. While a holding register
+is full the assembler takes no beat and ``m_axi_rready`` is low.
+
+During a broadcast each SRAM can take a half-line in two cycles of four. A
+block of 32 lines is then written in 64 cycles, half the time it takes to send
+one. Without a broadcast a line can be written in each cycle. A staging block
+is read only after all its lines are written and refilled only after its last
+word has been sent, so a read and a write never meet on one row.
+
+
+7. Broadcast
+============
+
+7.1 Broadcast bus
+-----------------
+
+The root takes ready blocks in order and sends each word with its slot,
+version, word index, last flag and the block's core mask. The partition bus
+``bc_`` carries one word per cycle. Each partition's station captures
+``bc_in_`` at one edge in two registers, a forward copy that drives
+``bc_out_`` directly and a local copy that feeds the mirror and the core ports.
+Nothing else stands on the bus path.
+
+The mask is constant over a block. A partition uses ``bc_in_mask[15:0]`` for
+its cores and passes the mask on rotated by 16 bits, as
+``bc_out_mask = {bc_in_mask[15:0], bc_in_mask[63:16]}``. The root sends bit i
+for core i, so partition k finds its cores 16k to 16k+15 at bits [15:0].
+
+7.2 Pipeline count
+------------------
+
+The count starts at the clock edge at which a staging SRAM takes the read
+address. The registers on the path to the farthest ports are listed below.
+
+====  ====================================================  =====================
+Edge  Register                                              Place
+====  ====================================================  =====================
+0     staging SRAM read                                     top, staging column
+1     root word register, after the 256-to-128 half select  top, at the SRAM pins
+2     broadcast station of ``u_part0``                      ``u_part0``
+3     broadcast station of ``u_part1``                      ``u_part1``
+4     broadcast station of ``u_part2``                      ``u_part2``
+5     broadcast station of ``u_part3``                      ``u_part3``
+6     core port output register                             ``u_part3``, port pins
+====  ====================================================  =====================
+
+The word is on the port pins of ``u_part3`` after edge 6 and the core captures
+it at edge 7, which meets the specification's limit of 7 cycles. No register
+may be added on this path. The local copy of a station therefore feeds the lag
+buffers and the 16 output registers through one cycle of fan-out. Should that
+fan-out fail to close, the root word register is removed and the staging SRAMs
+drive the station of ``u_part0`` directly.
+
+The bench cannot see the read edge. An assertion in the RTL checks the count in
+all bench runs, and ``make signoff`` counts the registers between the staging
+SRAM outputs and the ``core_`` pins of ``u_part3`` in the final flat netlist.
+
+Timing figures of paths that start or end at an SRAM rest on the SRAMs'
+typical-only views, with a 10% derate, and are estimates.
+
+7.3 Host bus
+------------
+
+The host bus carries the copy engines' 528-bit bus (512 data bits, valid and a
+15-bit tag) from west to east. It passes one station register in each
+partition and none at the top, so ``pass_out_`` presents a word exactly 4
+cycles after ``pass_in_`` delivered it. The stations have no reset, and the
+design does not look at the bus.
+
+
+8. Replay
+=========
+
+8.1 Core port states
+--------------------
+
+Each core port holds a credit counter, a lag buffer of ``LAG_DEPTH`` entries
+and an output register on the port pins. In each cycle the output register
+takes at most one word, chosen from the station's local copy, the head of the
+lag buffer or the replay lane. A port is in one of the three states below.
+
+=========  ===========================================  ============================
+State      Condition                                    Next word comes from
+=========  ===========================================  ============================
+live       holds credit, lag buffer empty               the broadcast
+lagging    words wait in the lag buffer                 the lag-buffer head, one per
+                                                        credit, while each new word
+                                                        of its blocks joins the
+                                                        buffer
+replay     a word of its blocks arrived while the lag   the lag buffer until empty,
+           buffer was full                              then the replay lane
+=========  ===========================================  ============================
+
+In replay the port ignores the broadcast. It receives its words from the mirror
+in broadcast order, starting at the first word it missed, until the word it
+wants next is the one the station presents or one that has not yet arrived.
+It then returns to live, or to lagging if it holds no credit. A port takes at
+most one word per cycle. During a burst a port in replay therefore stays a
+constant distance behind the broadcast, which grows by one word when its next
+word lies in the mirror SRAM being written. It closes the gap in idle cycles
+and during blocks whose core mask excludes it.
+
+8.2 Mirror
+----------
+
+Each word that reaches a partition is written into its mirror, whatever the
+mask. Mirror SRAM i (a fakeram_256x128) holds the words whose index has
+word[1:0] = i, at address {slot, word[6:2]}. At the full broadcast rate each
+mirror SRAM is written once in four cycles and is free for replay reads in the
+other three. The mirror holds all eight slots, 16 KB.
+
+8.3 Replay scheduler
+--------------------
+
+The replay scheduler issues mirror reads under the following rules.
+
+* At most one mirror read is issued per cycle.
+* It is issued only on a mirror SRAM that is not written in that cycle.
+* It is issued only for a word whose mirror write is complete.
+* The oldest wanted word, in broadcast order, is served first.
+* A port counts as wanting a word only while it holds a credit that no read
+  already in flight has reserved.
+
+The word read is registered and sent on the replay lane with its slot, version,
+word index and a 16-bit port mask. Each port in the mask is waiting for
+exactly that word and takes it. The broadcast word and the replay lane feed the
+16 output registers side by side.
+
+8.4 Block order
+---------------
+
+Each partition keeps a list of the blocks it has received, in order of arrival,
+with slot, version, core mask and last word index. A port in replay steps from
+one block to the next in this list and skips blocks whose mask excludes it. The
+list has eight entries, because a slot is not bound again until all partitions
+have drained it.
+
+Each enabled core thus receives every word of each of its blocks once, in word
+order, and its blocks in broadcast order.
+
+
+9. Credits and core enable
+==========================
+
+Each port holds 8 credits (``CORE_CREDITS``) after reset. It uses one for each
+word it writes and regains one for each ``core_credit`` pulse. The count
+saturates at 8, and a pulse that finds it full is dropped and sets the core's
+credit error bit. Pulses are counted while the core is disabled, and only reset
+reloads the count. Reloading on enable would hand a core fresh credits while
+its buffer may still be full. The core's write port is reset by the same
+``rst_n`` and holds no words after a reset. The cycle rules at the pins are
+given in the interface specification, section 6.
+
+Setting a core's enable bit takes effect at the first word 0 of a block that
+reaches its port afterwards. From there the port owes that block and each
+later one whose mask names it. Setting takes effect no earlier because a core
+that joined in mid-block would receive the end of one block over the start of
+an older one. Clearing the bit takes effect at once. The port's lag buffer is
+emptied, its pending replay is dropped, and it counts as drained for all
+slots. The enable mask is all ones after reset.
+
+
+10. Slots
+=========
+
+10.1 Binding
+------------
+
+A slot is one of eight 2 KB ranges of a core's constant bank, at the same place
+in each core. Each slot has a 4-bit version, 0 after reset. The descriptor at
+the head of the queue binds a slot when the following hold.
+
+* Its grid ID is not bound to a slot.
+* Fewer slots are bound than ``SLOT_LIMIT`` allows.
+* A staging block is free.
+
+It takes the lowest-numbered free slot. A descriptor whose grid ID is still
+bound waits at the head of the queue until that slot is released, and the
+descriptors behind it wait as well.
+
+10.2 Completion
+---------------
+
+A completion names a grid ID. When a bound slot holds that grid and has not yet
+seen its completion, the completion is recorded. A completion for a grid ID
+that is not bound sets ERROR[4]. A second completion for a bound grid sets
+ERROR[5]. Both are otherwise ignored.
+
+10.3 Drain and release
+----------------------
+
+A partition reports slot s drained for version v only after it has received
+the last word of version v of slot s and every port that is enabled and named
+in that block's mask has written all its words. It shows this on
+``stat_drained[s]``, with ``stat_drained_version[4s+3:4s]`` holding the version
+of slot s whose last word it received most recently. Both are 0 after reset.
+
+The allocator releases slot s when its completion has been recorded and all
+four partitions show it drained with a version equal to the slot's current
+version, as seen after the top's input registers. The slot's version is then
+incremented, wrapping at 16, and the slot is free.
+
+The version tag keeps a slot bound while the last words of its block are still
+on the bus to ``u_part3``, and while a partition still shows an older version
+drained. Four bits are enough. Version v of a slot is released only after
+every partition has received its last word, so when v+1 is bound no partition
+can show any version other than v.
+
+
+11. Error handling
+==================
+
+Errors do not stop the flow. Each descriptor binds a slot and its block reaches
+its cores, with an error code in its header where one applies. The error
+events are listed below. There is no interrupt output, and the bits are read
+and cleared through the register port.
+
+=================================  =====================================  ==========================
+Event                              Effect                                 Register bit
+=================================  =====================================  ==========================
+length above 1984                  no read, header alone, code 1          ERROR[0]
+pointer not 4-byte aligned         no read, header alone, code 2          ERROR[1]
+                                   (when the length is within range)
+beat with SLVERR                   block delivered, code 3 if first       ERROR[2]
+beat with DECERR                   block delivered, code 4 if first       ERROR[3]
+completion for an unbound grid     ignored                                ERROR[4]
+second completion for a grid       ignored                                ERROR[5]
+credit pulse at a full count       pulse dropped                          core's bit in CREDIT_LO
+                                                                          or CREDIT_HI, and ERROR[6]
+=================================  =====================================  ==========================
+
+Each kind of AXI4 error seen in a sequence sets its bit, while the header
+carries the code of the first.
+
+
+12. Reset
+=========
+
+12.1 Reset at each level
+------------------------
+
+There is one clock and one reset, ``rst_n``, which is asynchronous and active
+low. No part of the design is reset alone.
+
+At the top a two-flop synchronizer (``lpi_reset_sync``) asserts its output as
+soon as ``rst_n`` falls and releases it at the second clock edge after
+``rst_n`` rises. In ``scan_mode`` it passes ``rst_n`` straight through. Its
+output is the top's synchronous reset, so the top's logic takes reset at the
+first edge after ``rst_n`` falls.
+
+The synchronizer output also drives each partition's ``rst_n`` through two
+registers in the south band, and each partition registers its ``rst_n`` once
+more before use. A partition's logic takes reset at the fourth edge after
+``rst_n`` falls and leaves it three edges after the top. Apart from the
+synchronizer's two flops, no flip-flop has an asynchronous reset. Control
+flip-flops have a synchronous reset, and data registers have none.
+
+12.2 Outputs at reset
+---------------------
+
+The outputs that carry transfers behave as below when ``rst_n`` is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Output
+     - At the assertion of ``rst_n``
+   * - ``desc_ready``, ``cpl_ready``, ``reg_ack``
+     - register outputs that fall at the first edge, when their logic takes
+       reset
+   * - ``m_axi_arvalid``, ``m_axi_rready``
+     - fall at once, gated by the synchronizer output
+   * - ``core_wvalid``
+     - falls at the edge at which the partition takes reset
+   * - ``pass_out_*``
+     - unaffected
+
+The masters of ``desc_``, ``cpl_`` and ``reg_`` keep running through the reset.
+Their ready and acknowledge signals therefore change only at clock edges, since
+a signal that fell between edges could leave the master and the design
+disagreeing about a transfer. The AXI4 interconnect and the cores are reset by
+the same ``rst_n``. The cores ignore writes while in reset.
+
+12.3 Transfers in flight
+------------------------
+
+All that was accepted before the logic behind a port takes reset is discarded:
+queued descriptors, bindings and recorded completions, the fetch under way,
+the staging blocks, the block on the broadcast, lag buffers and pending
+replay. A register access not yet acknowledged is dropped. Credit counts return
+to 8, the enable mask to all ones, ``SLOT_LIMIT`` to 8 and the versions to 0.
+The host bus is not touched. No port accepts a transfer while the logic behind
+it is in reset, and a transfer offered from the first cycle after ``rst_n``
+rises is accepted once that logic has left reset.
+
+12.4 Minimum length
+-------------------
+
+``rst_n`` must be held low for at least 16 cycles of a running ``clk``. The
+length is made up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 85 15
+
+   * - Term
+     - Cycles
+   * - reset synchronizer
+     - 2
+   * - reset pipeline to the partition logic (two band registers, the
+       partition's input register and the edge at which the logic takes reset)
+     - 4
+   * - host-bus stations, which have no reset and are cleared by four edges
+       with a known ``pass_in_valid``
+     - 4
+   * - sum
+     - 10
+   * - margin
+     - 6
+   * - minimum length
+     - 16
+
+The terms are added rather than overlapped, so the figure holds from any start
+state. The margin leaves room for further reset registers along the band or
+inside a partition, should placement need them.
+
+
+13. Scan
+========
+
+The design has 16 scan chains of multiplexed scan flip-flops. Chain c runs from
+``scan_in[c]`` through a segment at the top and then one segment in each
+partition, ``u_part0`` to ``u_part3``, and back to ``scan_out[c]``. A lockup
+latch stands at each entry into a level, so clock skew between the levels
+cannot cause a hold race in shift. All flip-flops except the synchronizer's
+two are scan flip-flops.
+
+In ``scan_mode`` the synchronizer is bypassed and ``rst_n`` drives the reset
+directly. Clock gates take ``scan_en`` on their test enable and pass the clock
+during shift. In the RTL the scan ports exist, each partition's ``scan_out`` is
+tied to 0 and the top's segment is wired through. The layout flow replaces the
+flip-flops by scan flip-flops and stitches the chains, and the chain lengths
+come from that step. A shift simulation through each chain checks the
+stitched netlists.
+
+
+14. Clocking
+============
+
+There is one clock, ``clk``, used in the two modes below. Setup uncertainty is
+20 ps and hold uncertainty 8 ps in both.
+
+=======  =======================  ==========================
+Mode     ``clk`` period           ``scan_en``, ``scan_mode``
+=======  =======================  ==========================
+func     666.667 ps (1.5 GHz)     0
+shift    5 ns (200 MHz)           1
+=======  =======================  ==========================
+
+The ``clk`` pin stands near the middle of the strip's south edge, and the clock
+trunk runs both ways along the south band. The partitions take ``clk`` on their
+south edges, and the top's tree reaches the top region through the west end of
+the band. A pin on the west edge would have put about 700 um of trunk before
+the registers of ``u_part3`` and spent its insertion delay out of the output
+budgets there. From the middle the longest arm is about 350 um.
+
+The port budgets count from the mean clock arrival at the registers, not from
+the ``clk`` pin, and the tree holds the registers on port paths near that mean.
+The tree is built to meet its slew limit at the slow corner. Clock gates are
+integrated clock-gating cells behind ``lpi_clock_gate``.
+
+
+15. Floorplan
+=============
+
+15.1 Strip
+----------
+
+The strip is 700 um long and 175 um tall. From west to east it holds the top
+region and ``u_part0`` to ``u_part3``, above a top-level band along the south
+edge. The regions are placed as below, in um from the strip's south-west
+corner.
+
+==============  ==========  ========
+Region          x           y
+==============  ==========  ========
+top region      0 to 95     0 to 175
+``u_part0``     101 to 246  8 to 173
+``u_part1``     252 to 397  8 to 173
+``u_part2``     403 to 548  8 to 173
+``u_part3``     554 to 699  8 to 173
+south band      95 to 700   0 to 8
+==============  ==========  ========
+
+The length is made up of the 95 um top region, four partitions of 145 um and
+25 um left over. That gives a plain channel of 6 um west of each partition,
+within the specification's limit of 12 um, and 1 um at the east edge for the
+``pass_out_`` pins. The height is the 165 um partition, the 8 um band and 2 um
+at the north edge for the top's ``core_`` pins.
+
+15.2 Partition size
+-------------------
+
+The partition size follows from its cell count at 56% utilization, defined as
+standard-cell area over core area less the SRAM footprints. The cell figures
+below are estimates, to be replaced from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Item
+     - Value
+   * - cells (estimate)
+     - 69,000
+   * - mean cell area (estimate, about a fifth of the cells are scan
+       flip-flops of 0.36 um\ :sup:`2`)
+     - 0.149 um\ :sup:`2`
+   * - standard-cell area
+     - 10,280 um\ :sup:`2`
+   * - area at 56%
+     - 18,360 um\ :sup:`2`
+   * - four fakeram_256x128 of 16.72 x 84.0 um
+     - 5,618 um\ :sup:`2`
+   * - core area needed
+     - 23,980 um\ :sup:`2`
+   * - chosen outline, 145 x 165 um
+     - 23,925 um\ :sup:`2`, 56.2%
+
+Sign-off's utilization figure counts the SRAMs as cells and reads about 66%
+for the same layout.
+
+15.3 Partition layout
+---------------------
+
+The 16 core ports stand in two rows of eight tiles, local cores 0 to 7 along
+the north edge and 8 to 15 along the south edge, in order of index from west to
+east. Each tile is about 18 um wide, with the port's logic under its pins.
+
+The middle band is about 89 um tall, the 84 um of the mirror SRAMs and their
+halos, and leaves rows of about 38 um for the tiles. It holds the four mirror
+SRAMs as two facing pairs, each pair with its multiplexers between the two
+SRAMs. The stations, the mirror control, the replay scheduler and the fan-out
+drivers sit between the pairs. The broadcast word and the replay lane leave
+there side by side and reach all 16 output registers in one cycle.
+
+The host-bus and broadcast pins stand at equal heights on the west and east
+edges, on M4 in the port rows and on M6 across the middle band, where the SRAMs
+block M1 to M4. The buses thus run straight through each partition and line
+up across the channels. The ``clk``, ``rst_n``, scan, ``cfg_enable`` and
+``stat_`` pins stand on the south edge, facing the band.
+
+15.4 Top region
+---------------
+
+The two staging SRAMs (fakeram7_256x256, 33.25 x 84.0 um) are stacked at the
+east side of the top region, from x = 61.75 to 95, with their pins facing west
+and ``u_stage_hi`` above ``u_stage_lo``. The column is 168 um tall and leaves
+7 um at the south edge, where the band continues west. The descriptor SRAM
+(fakeram7_64x256, 33.25 x 46.8 um) stands near the west edge with its pins
+facing east, towards the intake logic. The fetch unit, the assembler, the
+allocator, the registers and the root fill the 25 um between the two SRAM
+columns and the space around the descriptor SRAM. The root word register
+stands at the staging SRAM pins. The root's outputs and the host bus cross the
+staging column on M6, about 40 um from the root to ``u_part0``.
+
+At the same mean cell area the top's 35,000 cells (estimate) need
+5,220 um\ :sup:`2`. The region has 9,480 um\ :sup:`2` outside its SRAMs, which
+they fill to 55%.
+
+The ``pass_in_`` pins on the west edge and the ``pass_out_`` pins on the east
+edge stand at the heights of the partitions' host-bus pins. The ``desc_`` and
+``cpl_`` pins stand near the descriptor SRAM and the ``m_axi_`` pins beside the
+fetch unit and the assembler. The ``core_`` pins stand above and below their
+tiles.
+
+15.5 South band
+---------------
+
+The band runs under the partitions from x = 95 to the east edge. It carries the
+clock trunk, the partition resets, the scan hops and ``scan_en``, and each
+partition's ``cfg_enable`` and ``stat_`` lines. None of these can cross a
+partition at the top level, because the partitions own M1 to M6 and the top
+has only M7 above them. The top passes ``cfg_enable`` and ``stat_`` through two
+register stages each way, and each partition reset through two registers, and
+places these registers in the band. At its busiest cut, under ``u_part0``,
+about 300 lines run along the band: the status and enables of three partitions
+(264), their resets, 16 scan hops and 16 chain returns, ``scan_en`` and the
+clock. M2, M4 and M6 offer about 510 tracks in 8 um. The south core ports cross
+the band on the vertical layers.
+
+15.6 Bus plan
+-------------
+
+The long buses are planned as below. Their worst flat slack will be taken from
+the signed-off layout, which does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 24 24 20
+
+   * - Bus
+     - Width
+     - Stations
+     - Layers
+     - Feedthroughs
+   * - host bus, ``pass_in_`` to ``pass_out_``
+     - 528
+     - one in each partition, none at the top
+     - M6 over the staging column, M4 and M6 through the partitions
+     - ``u_part0`` to ``u_part3``
+   * - broadcast, ``bc_``
+     - 208
+     - root word register, one in each partition
+     - as the host bus
+     - ``u_part0`` to ``u_part2``
+   * - ``cfg_enable``, ``stat_`` and reset of one partition
+     - 89
+     - two at the top each way
+     - M2, M4 and M6 in the band
+     - none
+
+``u_part3``'s ``bc_out_`` ports are left unconnected.
+
+
+16. Partition port budgets
+==========================
+
+The partition ports take the budgets below in func mode. They count, like the
+top's, from the mean clock arrival at the registers. A cycle leaves 647 ps
+after the 20 ps setup uncertainty. Between two stations the forward copy in
+one partition drives its east pins within 647 ps less the output delay, the
+next station is reached from its west pins within 647 ps less the input delay,
+and the two paths together with the channel must fit in 647 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 60
+
+   * - Ports
+     - Input (ps)
+     - Output (ps)
+     - Derivation
+   * - ``pass_in_*``, ``pass_out_*``
+     - 410
+     - 340
+     - 237 ps in, 307 ps out, 103 ps for the channel. ``u_part3``'s
+       ``pass_out_`` is the strip's (330 ps outside, 10 ps of top wire).
+       ``u_part0``'s ``pass_in_`` is reached from the strip's pins (330 ps)
+       over about 100 um of top wire (80 ps).
+   * - ``bc_in_*``, ``bc_out_*``
+     - 380
+     - 310
+     - 267 ps in, 337 ps out, 43 ps for the channel. The root is about 40 um
+       from ``u_part0``.
+   * - ``core_*``
+     - 245
+     - 245
+     - the strip's 235 ps and 10 ps of top wire
+   * - ``cfg_enable``, ``rst_n``
+     - 400
+     -
+     - registered at the pins, 247 ps inside
+   * - ``stat_*``
+     -
+     - 400
+     - registered outputs, 247 ps inside
+   * - all, shift mode
+     - 1000
+     - 1000
+     - as at the top
+
+Clock uncertainty, derates, the driver (BUFx4_ASAP7_75t_R) and the 4 fF load
+are as at the top.
+
+
+17. Metal and power
+===================
+
+The partitions use M1 to M6. Their grid has M1 rails and M5 and M6 straps, the
+supply pins are on M6, and signals route on M2 to M6. The top routes signals
+on M2 to M7 and joins the partitions' supply pins with M7 straps. M8 and M9
+carry power only, fed from bumps on a 50 um pitch over the strip, which gives
+about 42 bump sites (14 by 3).
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. At 0.63 V it is 18.9 mV, split as below.
+
+==========  =====  =======  ===================================================
+Level       Share  Drop     SRAM power at full load
+==========  =====  =======  ===================================================
+partition   1%     6.3 mV   4 mW for each fakeram_256x128, 16 mW per partition
+top         2%     12.6 mV  7 mW for each fakeram7_256x256, 3 mW for the
+                            fakeram7_64x256
+==========  =====  =======  ===================================================
+
+The top takes the larger share because it carries the current of all four
+partitions from the bumps through M9, M8 and M7. The cells' power will come
+from the activity of the sustained workload run.
+
+
+18. Targets
+===========
+
+The targets of the specification are listed below. Measured results are
+reported in the README against the same list.
+
+==============================  ================================================
+Target                          Value
+==============================  ================================================
+corner                          SS, 0.63 V, 100 C, with 5% on-chip variation
+``clk`` in func                 666.667 ps (1.5 GHz), the fabric's 64-byte
+                                sector rate
+``clk`` in shift                5 ns (200 MHz)
+uncertainty                     setup 20 ps, hold 8 ps
+broadcast latency               staging read to the port pins of ``u_part3`` in
+                                at most 7 cycles without contention
+host bus                        exactly 4 cycles
+block rate                      one 2 KB block to all 64 cores per 128 cycles
+port budgets in func            ``desc_`` and ``cpl_`` 270 ps, ``m_axi_`` 300 ps,
+                                ``core_`` 235 ps, ``pass_in_`` and ``pass_out_``
+                                330 ps, ``reg_`` 365 ps
+port budgets in shift           1000 ps
+port edges                      ``desc_``, ``cpl_``, ``m_axi_``, ``reg_``, scan
+                                and ``pass_in_`` west, ``pass_out_`` east,
+                                ``core_`` 8 north and 8 south per partition
+layers                          partitions M1 to M6, top M1 to M7, M8 and M9 for
+                                power
+partition utilization           56%
+channels between partitions     at most 12 um
+SLVT cells                      at most 35% of the cells of each level
+static IR drop                  at most 3% per rail
+cells                           about 69,000 per partition and 35,000 at the top
+                                (estimates)
+==============================  ================================================
+
+
+19. Model-checking results
+==========================
+
+The replay and slot models, and what they found, are described in
+``doc/models.rst``.
