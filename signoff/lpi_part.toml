@@ -7,9 +7,9 @@ design  = "designs/lpi_part.json"
 patience = 3
 
 [files]
-synth = "build/lpi_part/synth/lpi_part.v"
-def   = "build/lpi_part/final/lpi_part.def"
-gds   = "build/lpi_part/final/lpi_part.gds"
+synth = "build/lpi_part/synth.v"
+def   = "build/lpi_part/final.def"
+gds   = "build/lpi_part/final.gds"
 
 # ----------------------------------------------------------------- modes
 [[mode]]
@@ -31,3 +31,41 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops, lockup latches and chains are added by the layout flow"
+
+# ---------------------------------------------------------- port budgets
+# The partition's own budgets, set in the specification from the floorplan.
+[[timing.port]]
+name      = ["pass_in_*", "pass_out_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.410]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name      = ["bc_in_*", "bc_out_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name      = ["core_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.245]
+output_ns = [0.0, 0.245]
+
+[[timing.port]]
+name      = ["rst_n", "cfg_*", "stat_*", "scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func", "shift"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0

@@ -7,9 +7,9 @@ design  = "design.json"
 patience = 3
 
 [files]
-synth = "build/socorro_lpi/synth/socorro_lpi.v"
-def   = "build/socorro_lpi/final/socorro_lpi.def"
-gds   = "build/socorro_lpi/final/socorro_lpi.gds"
+synth = "build/socorro_lpi/synth.v"
+def   = "build/socorro_lpi/final.def"
+gds   = "build/socorro_lpi/final.gds"
 
 # ----------------------------------------------------------------- modes
 [[mode]]
@@ -36,8 +36,17 @@ model = ["sim/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "lpi_part"
 lef  = "build/lpi_part/views/lpi_part.lef"
-gds  = "build/lpi_part/final/lpi_part.gds"
+gds  = "build/lpi_part/final.gds"
 lib  = { slow = "build/lpi_part/views/lpi_part_ss.lib", typical = "build/lpi_part/views/lpi_part_tt.lib", fast = "build/lpi_part/views/lpi_part_ff.lib" }
+
+# ---------------------------------------------------------- port budgets
+# The scan ports are timed in functional mode too, since the chains pass
+# functional flops; the specification gives them no functional budget.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
 
 # ------------------------------------------------------------- crossings
 [[crossing]]
