@@ -1,0 +1,36 @@
+# ============================================================================
+# place.tcl : timing-driven placement, design repair and legalization
+# ============================================================================
+
+source flow/lpi_part/config.tcl
+source flow/common/read.tcl
+source flow/common/rc.tcl
+
+read_db $build_dir/scan.odb
+
+set scan_enable_free 1
+read_sdc $sdc_file
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ---------------------------------------------------------------- global placement
+global_placement -timing_driven -density $place_density
+
+# ---------------------------------------------------------------- repair
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
+repair_design
+global_connect
+
+# ---------------------------------------------------------------- legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -placement
+source flow/common/report.tcl
+report_stage place
+
+write_db  $build_dir/place.odb
+write_def $build_dir/place.def

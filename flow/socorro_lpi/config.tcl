@@ -1,0 +1,114 @@
+# ============================================================================
+# config.tcl : top-level settings by stage
+# ============================================================================
+
+set design              socorro_lpi
+set build_dir           $::env(BUILD_DIR)
+set sdc_file            constraints/socorro_lpi_func.sdc
+set partition_views     build/lpi_part/views
+
+# ---------------------------------------------------------------- floorplan
+# West to east: the top region, then the partitions with a channel after each,
+# all above a band of top rows along the south edge. Partition origins sit on
+# a grid that every routing layer's tracks share, so that their pins stay on
+# the top's tracks.
+set site                asap7sc7p5t
+set core_margin         1.08
+set top_region_width    95.04
+set channel_width       6.0
+set band_height         8.64
+set partition_master    lpi_part
+set partition_pattern   u_part*
+set partition_orient    R0
+set partition_grid      {1.728 8.64}
+
+# The fakeram pins lie on the master's west edge, so R0 faces them west.
+set descriptor_master   fakeram7_64x256
+set descriptor_pattern  *u_desc*
+set descriptor_orient   R0
+set descriptor_offset   14.04
+set staging_master      fakeram7_256x256
+set staging_low         *u_stage_lo*
+set staging_high        *u_stage_hi*
+set staging_orient      R0
+set staging_gap         0.96
+set sram_grid           {0.108 0.048}
+set macro_halo          2.16
+
+# One empty row under the partitions keeps the band's top rail off their
+# obstructions.
+set partition_halo      0.27
+
+# Every switching port needs a buffer of its own. The partitions' core pins
+# reach the north and south edges and their host bus the east edge, so rows
+# run above the partitions and east of u_part3 for those buffers, as the band
+# does below them.
+set north_band_height   2.16
+set east_band_width     2.16
+
+# Top logic is fenced into the top region, all but the pipeline stages to and
+# from the partitions, which spread along the band.
+set band_cells          {u_registers.*_stage_q* u_reset_tree.part_stage_*}
+set fence_region        top_region
+set fence_group         top_logic
+
+set tap_cell            TAPCELL_ASAP7_75t_R
+set tap_distance        25
+
+# ---------------------------------------------------------------- pins
+set feedthrough_ports   {^(core_|pass_in_|pass_out_)}
+set west_ports          {desc_* cpl_* m_axi_* reg_* scan_* rst_n}
+set pin_layers_across   {M4 M6}
+set pin_layers_upright  {M5}
+set clock_port          clk
+set clock_pin_layer     M5
+
+# ---------------------------------------------------------------- power grid
+# Straps as {width spacing pitch offset}. M8 and M9 carry each rail every
+# 25 um, so that every other strap runs under a row or column of that rail's
+# bumps on their 50 um pitch (VSS from 12.5 um, VDD from 25 um, in x and y).
+set rail_width          0.018
+set rail_pitch          0.54
+set strap5              {0.12  0.072 5.4  0.300}
+set strap6              {0.288 0.096 5.4  0.513}
+set strap7              {0.544 0.544 10.8 2.0}
+set strap7_partition    {0.544 0.544 2.7  1.0}
+set strap8              {1.6   10.9  25.0 12.5}
+set strap8_band         {1.6   2.0   50.0 2.5}
+set strap9              {1.6   10.9  25.0 12.5}
+set cut_pitch_m6_m7     0.078
+set cut_pitch_m8_m9     0.114
+set resistance_m8       8.4e-3
+set resistance_m9       8.9e-3
+
+# ---------------------------------------------------------------- scan
+set scan_chains         16
+set scan_column         10.0
+set scan_bin            12.0
+set lockup_master       DLLx1_ASAP7_75t_R
+set scan_buffer         BUFx4_ASAP7_75t_R
+set scan_inverter       INVx2_ASAP7_75t_R
+
+# ---------------------------------------------------------------- clock tree
+# The trunk runs along the band from the clk pin, with a repeater at least
+# every trunk_step um and a tap under each partition's clk pin. Pads of
+# delay_buffer in front of the taps balance the top's registers against the
+# partitions' own insertion delay, to within balance_tolerance ps.
+set trunk_buffer        BUFx16f_ASAP7_75t_SL
+set tap_buffer          BUFx12f_ASAP7_75t_SL
+set partition_tap       BUFx6f_ASAP7_75t_SL
+set delay_buffer        BUFx2_ASAP7_75t_R
+set trunk_step          150.0
+set clock_max_skew      20
+set balance_tolerance   4
+set balance_rounds      12
+set trunk_rule          clock_trunk
+
+# ---------------------------------------------------------------- routing
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+
+# ---------------------------------------------------------------- placement
+set dont_use            {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set place_density       0.62
+set port_buffer         BUFx4_ASAP7_75t_R

@@ -1,0 +1,77 @@
+# ============================================================================
+# pdn.tcl : socorro_lpi power grid, rails to M9 mesh
+# ============================================================================
+
+source flow/socorro_lpi/config.tcl
+source flow/common/read.tcl
+source flow/socorro_lpi/views.tcl
+
+read_db $build_dir/floorplan.odb
+
+# -------------------------------------------------------------- connections
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------- core grid
+# Rails and M5/M6 straps serve the top's own rows, M7 joins them to the M8/M9
+# mesh under the bumps.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+
+lassign $strap5 width spacing pitch offset
+add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $strap6 width spacing pitch offset
+add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $strap7 width spacing pitch offset
+add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset \
+  -extend_to_boundary
+lassign $strap8 width spacing pitch offset
+add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset \
+  -extend_to_boundary
+# The band's M7 straps end under the partitions, below the first M8 strap, so
+# one more M8 pair runs along the band.
+lassign $strap8_band width spacing pitch offset
+add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset \
+  -number_of_straps 1 -extend_to_boundary
+lassign $strap9 width spacing pitch offset
+add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset \
+  -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays between M6 and M7, and between M8 and M9, break the
+# kit's cut spacing, hence the cut pitches.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $cut_pitch_m6_m7 $cut_pitch_m6_m7]
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $cut_pitch_m8_m9 $cut_pitch_m8_m9]
+
+# ---------------------------------------------------------------- SRAM grid
+# The SRAMs carry their supply on M4 bars across the whole macro; the core's
+# M5 straps cross them and take a via at every bar.
+define_pdn_grid -name sram -macro -cells [list $descriptor_master $staging_master] -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# ----------------------------------------------------------- partition grid
+# The top routes no signal over a partition, so the M7 straps stand closer
+# there and carry the partitions' current down to their M6 pins.
+define_pdn_grid -name partition -macro -cells [list $partition_master] -voltage_domains CORE
+lassign $strap7_partition width spacing pitch offset
+add_pdn_stripe -grid partition -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch [list $cut_pitch_m6_m7 $cut_pitch_m6_m7]
+add_pdn_connect -grid partition -layers {M7 M8}
+
+pdngen
+
+# The kit gives M8 and M9 no resistance, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance $resistance_m8
+set_layer_rc -layer M9 -resistance $resistance_m9
+
+# ------------------------------------------------------------------- output
+write_db  $build_dir/pdn.odb
+write_def $build_dir/pdn.def
