@@ -277,7 +277,8 @@ partition.
 * When a bit is cleared, the core receives no word that reaches its partition
   after the configuration delay. It keeps a leading part, possibly empty, of
   the block it was receiving, and nothing of later blocks. Its lag buffer and
-  pending replay are dropped, and it no longer holds a slot bound.
+  pending replay are dropped, including a replay word already read for it, and
+  it no longer holds a slot bound.
 * Neither change alters the credit count, and a disabled core's ``REPLAY`` bit
   is 0.
 
@@ -292,8 +293,10 @@ cycles.
 
 Each accepted descriptor binds one of eight slots under the rules below.
 
-* It takes the lowest-numbered free slot. Each slot's version is 0 after reset
-  and is incremented at each release of the slot, wrapping at 16.
+* It takes the lowest-numbered free slot, with the slot's current version.
+  Each slot's version is 0 after reset and steps by one at each release of the
+  slot, wrapping at 16, so the first binding of a slot after reset has
+  version 0.
 * Fewer slots than ``SLOT_LIMIT`` must be bound for a descriptor to bind one.
 * A descriptor whose grid ID is bound waits until that slot is released, and
   the descriptors behind it wait as well.
@@ -303,8 +306,12 @@ Each accepted descriptor binds one of eight slots under the rules below.
   reaches any core before that.
 * A completion for a grid that is bound and whose completion has not been
   taken is recorded. A completion for a grid that is not bound sets
-  ``ERROR[4]``, and a further completion for a bound grid sets ``ERROR[5]``.
-  Both are otherwise ignored.
+  ``ERROR[4]`` and is lost, and a further completion for a bound grid sets
+  ``ERROR[5]`` and is ignored.
+* A descriptor binds its slot when it leaves the queue. A completion for a
+  grid whose descriptor is still queued therefore counts as unbound.
+  Software must send a completion only for a launched grid, whose block has
+  begun to reach its cores.
 
 The ``LAUNCHES`` register counts descriptors taken on ``desc_``. Status and
 error bits reflect an event within the status delay, which ends 8 cycles after
@@ -327,7 +334,8 @@ The register port follows a request/acknowledge protocol under these rules.
   ``reg_ack`` is a new request.
 * A write has taken effect by the cycle in which its ``reg_ack`` is high.
 * A read returns the register's value in one cycle between the request and
-  ``reg_ack``.
+  ``reg_ack``. An error or credit event at the edge at which ``reg_ack``
+  rises is not included and shows in the next read.
 * ``reg_addr`` is a byte address, and ``reg_addr[1:0]`` are ignored. Addresses
   not in the map read 0 and ignore writes.
 
@@ -370,9 +378,10 @@ The fields of ``STATUS`` are listed below.
 =======  ==================================================================
 Bits     Content
 =======  ==================================================================
-[6:0]    descriptors waiting in the queue, 0 to 64
+[6:0]    descriptors held at the intake, in the queue SRAM and at the head,
+         0 to 64, following each accept and dequeue one cycle late
 [15:8]   slots bound, 0 to 8
-[19:16]  staging blocks fully written and not yet completely sent, 0 to 8
+[19:16]  staging blocks complete and not yet sent, 0 to 8
 [20]     fetch busy, from a descriptor's binding until its block is written
 [21]     broadcast busy, while the root is sending a block
 =======  ==================================================================
@@ -437,11 +446,11 @@ results are allowed.
      - Outcome
    * - Completion for grid G against the binding of a descriptor for G
      - A completion is matched against the bindings that exist when it is
-       processed. One taken before the descriptor for G was taken finds G
-       unbound and sets ``ERROR[4]``, unless an earlier binding of G is still
-       held, to which it then applies. One taken after word 0 of the new block
-       has reached a core applies to the new binding. Between the two, either
-       outcome is allowed.
+       processed. One taken while the descriptor for G has not yet left the
+       queue finds G unbound, sets ``ERROR[4]`` and is lost, unless an
+       earlier binding of G is still held, to which it then applies. One
+       taken after word 0 of the new block has reached a core applies to the
+       new binding. Between the two, either outcome is allowed.
    * - Completion arriving before its block is delivered
      - The completion is recorded. The slot stays bound until each core that
        is enabled and named in the mask has received the last word, and the
@@ -452,16 +461,17 @@ results are allowed.
        with the slot's current version, and each block reaches the cores whole and in
        order.
    * - Repeated completion for one grid
-     - While the grid is bound, the repeat sets ``ERROR[5]``. After the slot
-       has been released, it sets ``ERROR[4]``. Either way it is ignored.
+     - While the grid is bound, the repeat sets ``ERROR[5]``, also when it
+       meets the release of the slot in the same cycle. After the slot has
+       been released, it sets ``ERROR[4]``. Either way it is ignored.
    * - Enable bit set while word 60 of a block reaches the core's partition
      - The core receives nothing of that block and starts at word 0 of the
        next block of its mask.
    * - Enable bit cleared while the core's port is in replay
-     - The replay and the lag buffer are dropped and ``REPLAY`` shows 0 within
-       the status delay. The core keeps a leading part of the block it was
-       receiving. Slots held only by this core can be released. The credit
-       count is unchanged.
+     - The replay, the lag buffer and a replay word already read for the
+       core are dropped, and ``REPLAY`` shows 0 within the status delay. The
+       core keeps a leading part of the block it was receiving. Slots held
+       only by this core can be released. The credit count is unchanged.
    * - Credit pulse and write in the same cycle
      - The count is unchanged.
    * - Credit pulse at a full count
@@ -488,7 +498,7 @@ results are allowed.
        limit.
    * - Register read of a value that changes during the access
      - The value of one cycle between the request and ``reg_ack`` is
-       returned. Which cycle is free.
+       returned, as section 9 gives.
    * - Reset against a descriptor in flight
      - A descriptor taken at or before the first edge after ``rst_n`` falls
        is discarded, with all queued descriptors and all blocks not yet

@@ -288,10 +288,11 @@ design does not look at the bus.
 8.1 Core port states
 --------------------
 
-Each core port holds a credit counter, a lag buffer of ``LAG_DEPTH`` entries
-and an output register on the port pins. In each cycle the output register
-takes at most one word, chosen from the station's local copy, the head of the
-lag buffer or the replay lane. A port is in one of the three states below.
+Each core port holds a credit counter, a lag buffer of ``LAG_DEPTH`` entries,
+a replay pointer, one owe bit for each slot and an output register on the port
+pins. In each cycle the output register takes at most one word. The replay lane
+word comes first, then the head of the lag buffer, then the station's local
+copy. A port is in one of the three states below.
 
 =========  ===========================================  ============================
 State      Condition                                    Next word comes from
@@ -305,16 +306,42 @@ replay     a word of its blocks arrived while the lag   the lag buffer until emp
            buffer was full                              then the replay lane
 =========  ===========================================  ============================
 
-In replay the port ignores the broadcast. It receives its words from the mirror
-in broadcast order, starting at the first word it missed, until the word it
-wants next is the one the station presents or one that has not yet arrived.
-It then returns to live, or to lagging if it holds no credit. A port takes at
-most one word per cycle. During a burst a port in replay therefore stays a
-constant distance behind the broadcast, which grows by one word when its next
-word lies in the mirror SRAM being written. It closes the gap in idle cycles
-and during blocks whose core mask excludes it.
+A port owes a block from the cycle in which the block's word 0 reaches it,
+while its core is enabled and named in the mask, until its output register
+takes the block's last word. The owe bit of the slot is set at word 0 and
+cleared at the last word. A disabled port owes nothing.
 
-8.2 Mirror
+8.2 Entering and leaving replay
+-------------------------------
+
+The lag buffer can be read and written in the same cycle. A station word of the
+port's blocks that finds the buffer full after this cycle's read is not stored.
+The port then enters replay with its replay pointer at that word. A port in
+replay first empties its lag buffer, one word per credit, and takes mirror
+words only once the buffer is empty.
+
+In replay the port ignores station words other than its pointer word. Word 0 of
+a new block in its mask is still accepted. It sets the port's owe bit and
+places the block in the block order (section 8.5), and the block is replayed
+later.
+
+A port in replay rejoins the broadcast in the two cases below, and is then
+live or lagging again.
+
+* The station presents its pointer word, or the pointer holds the end mark, no
+  later block is owed and the station presents word 0 of a block the port
+  owes. The port writes that word when it holds credit and takes no replay
+  word in the cycle, and otherwise stores it in the lag buffer.
+* Its lag buffer is empty, its pointer word is not yet written in the mirror,
+  and the station word is not one of the port's own, being an idle cycle or a
+  word of a block whose mask excludes the port.
+
+During a burst a port in replay stays a constant distance behind the
+broadcast, which grows by one word when its next word lies in the mirror SRAM
+being written. It closes the gap in idle cycles and during blocks whose core
+mask excludes it.
+
+8.3 Mirror
 ----------
 
 Each word that reaches a partition is written into its mirror, whatever the
@@ -323,30 +350,43 @@ word[1:0] = i, at address {slot, word[6:2]}. At the full broadcast rate each
 mirror SRAM is written once in four cycles and is free for replay reads in the
 other three. The mirror holds all eight slots, 16 KB.
 
-8.3 Replay scheduler
+8.4 Replay scheduler
 --------------------
 
-The replay scheduler issues mirror reads under the following rules.
+The replay scheduler issues at most one mirror read per cycle. A port is a
+candidate when it is enabled and in replay, its lag buffer is empty, its
+pointer word was written into the mirror at an earlier edge, and it keeps at
+least one credit after the replay word it takes in the cycle. The read is
+chosen under the following rules.
 
-* At most one mirror read is issued per cycle.
-* It is issued only on a mirror SRAM that is not written in that cycle.
-* It is issued only for a word whose mirror write is complete.
-* The oldest wanted word, in broadcast order, is served first.
-* A port counts as wanting a word only while it holds a credit that no read
-  already in flight has reserved.
+* The oldest candidate word is read. Its block stands first in the block
+  order, and within that block it has the lowest word index.
+* When the oldest word's mirror SRAM is written in the cycle, the oldest
+  candidate word on a free SRAM is read instead, or none if there is no such
+  word.
+* Every candidate whose pointer is at exactly the word read gets its bit in
+  the lane mask.
 
-The word read is registered and sent on the replay lane with its slot, version,
-word index and a 16-bit port mask. Each port in the mask is waiting for
-exactly that word and takes it. The broadcast word and the replay lane feed the
-16 output registers side by side.
+The replay pointer advances when the read is issued. Past the last word of a
+block it moves to the port's next owed block in block order, or to an end mark
+when no later block is owed. An end mark is resolved again in every later
+cycle from the registered block order and owe bits, so a block that starts in
+the cycle of the read is still found.
 
-8.4 Block order
+The replay lane is the read register of the mirror SRAMs, with slot, version,
+word index and a 16-bit port mask registered beside it. A read issued in cycle
+t is taken by the ports of its mask in cycle t+1. The version comes from the
+partition's version table of the slot. The broadcast word and the replay lane
+feed the 16 output registers side by side.
+
+8.5 Block order
 ---------------
 
-Each partition keeps a list of the blocks it has received, in order of arrival,
-with slot, version, core mask and last word index. A port in replay steps from
-one block to the next in this list and skips blocks whose mask excludes it. The
-list has eight entries, because a slot is not bound again until all partitions
+Each partition keeps the order in which the latest block of each slot arrived,
+in a list of one entry per slot with that block's version and last word index.
+Word 0 of a block moves its slot to the tail of the list. A port in replay
+steps from one owed block to the next in this order and skips the others. Eight
+entries are enough, because a slot is not bound again until all partitions
 have drained it.
 
 Each enabled core thus receives every word of each of its blocks once, in word
@@ -369,9 +409,13 @@ Setting a core's enable bit takes effect at the first word 0 of a block that
 reaches its port afterwards. From there the port owes that block and each
 later one whose mask names it. Setting takes effect no earlier because a core
 that joined in mid-block would receive the end of one block over the start of
-an older one. Clearing the bit takes effect at once. The port's lag buffer is
-emptied, its pending replay is dropped, and it counts as drained for all
-slots. The enable mask is all ones after reset.
+an older one.
+
+Clearing the bit takes effect at once. In that cycle the port empties its lag
+buffer, clears its owe bits and drops its replay pointer, so it counts as
+drained for all slots. It also drops its bit from the mask of a replay lane
+word already issued, which is then not written to the core. Neither change
+alters the credit count. The enable mask is all ones after reset.
 
 
 10. Slots
@@ -381,8 +425,12 @@ slots. The enable mask is all ones after reset.
 ------------
 
 A slot is one of eight 2 KB ranges of a core's constant bank, at the same place
-in each core. Each slot has a 4-bit version, 0 after reset. The descriptor at
-the head of the queue binds a slot when the following hold.
+in each core. Each slot has a 4-bit version, which is 0 after reset and steps by
+one at each release of the slot, wrapping at 16. A binding takes the slot's
+current version, so the first binding of a slot after reset has version 0.
+
+The descriptor at the head of the queue binds a slot when it leaves the queue,
+once the following hold.
 
 * Its grid ID is not bound to a slot.
 * Fewer slots are bound than ``SLOT_LIMIT`` allows.
@@ -395,24 +443,32 @@ descriptors behind it wait as well.
 10.2 Completion
 ---------------
 
-A completion names a grid ID. When a bound slot holds that grid and has not yet
-seen its completion, the completion is recorded. A completion for a grid ID
-that is not bound sets ERROR[4]. A second completion for a bound grid sets
-ERROR[5]. Both are otherwise ignored.
+A completion names a grid ID and is matched against the slots bound when it is
+processed. When a bound slot holds that grid and has not yet seen its
+completion, the completion is recorded, and it stays recorded until the slot is
+released, even when it comes before the block is sent. A completion for a grid
+ID that is not bound sets ERROR[4] and is lost. This includes a grid whose
+descriptor is still in the queue, so a completion may be sent only for a grid
+that has been launched, whose block has begun to reach its cores. A second
+completion for a bound grid sets ERROR[5] and is ignored, also when it meets
+the release of the slot in the same cycle.
 
 10.3 Drain and release
 ----------------------
 
-A partition reports slot s drained for version v only after it has received
-the last word of version v of slot s and every port that is enabled and named
-in that block's mask has written all its words. It shows this on
-``stat_drained[s]``, with ``stat_drained_version[4s+3:4s]`` holding the version
-of slot s whose last word it received most recently. Both are 0 after reset.
+A partition raises ``stat_drained[s]`` when it has received the last word of
+the current version of slot s and no port owes slot s. The flag stays raised
+until a port accepts word 0 of the next version of the slot.
+``stat_drained_version[4s+3:4s]`` holds the version of slot s whose last word
+the partition received most recently. Both are 0 after reset, so a slot is
+reported drained only after a last word of it has been received since reset,
+and a completion that comes before the block is delivered cannot free the
+slot.
 
 The allocator releases slot s when its completion has been recorded and all
 four partitions show it drained with a version equal to the slot's current
-version, as seen after the top's input registers. The slot's version is then
-incremented, wrapping at 16, and the slot is free.
+version, as seen after the top's input registers. The slot is then free, with
+its version stepped.
 
 The version tag keeps a slot bound while the last words of its block are still
 on the bus to ``u_part3``, and while a partition still shows an older version
@@ -853,5 +909,52 @@ cells                           about 69,000 per partition and 35,000 at the top
 19. Model-checking results
 ==========================
 
-The replay and slot models, and what they found, are described in
-``doc/models.rst``.
+The slot life cycle and the replay rules of sections 8 to 10 are checked
+exhaustively in two Murphi models. One follows the messages between the
+allocator, the root, the partitions and the cores with arbitrary delays, and
+the other follows one partition clock by clock. Both pass under the rules as
+stated in those sections. The models, what they leave out and their run figures
+are described in ``doc/models.rst``.
+
+Every counterexample the models produced is a case of the bench's model-case
+run. One was met while a model was written, and the others come from
+alternative rules that were run to show that the properties fail on them. The
+cases are listed below, with the rule each one guards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Sequence
+     - Expected
+     - Rule
+   * - A port with 2 credits lags and enters replay at word 3 of block A
+       (its own). Block B, for all cores, starts in the cycle in which the
+       replay read of A word 3 is issued.
+     - The port receives A words 0 to 3 and then B words 0 to 3, each once.
+     - end mark resolved again, 8.4
+   * - After reset, a descriptor for grid G and its completion at once, then
+       a second descriptor for G.
+     - The second waits until every core in the first mask has the first
+       block.
+     - drained flag 0 at reset, 10.3
+   * - Slot limit 1. Grid 1 is delivered and completed, then a second
+       descriptor for grid 1 and its completion at once, then a third
+       descriptor.
+     - The third waits until every core in the second mask has the second
+       block.
+     - version match at release, 10.3
+   * - Slot limit 1. A core has no credit during block A, and A's completion
+       is sent.
+     - The next block waits until that core has taken all of A, with A's
+       data.
+     - owe bits in the drained flag, 10.3
+   * - A port enters replay with one word in its lag buffer, and one credit
+       returns.
+     - The port writes the lag word, then waits for the next credit before
+       any mirror word.
+     - lag buffer first, 8.2 and 8.4
+   * - A core's enable is cleared in the cycle after a replay read for it is
+       issued, then set again.
+     - The core receives nothing until word 0 of the next block in its mask.
+     - lane bit dropped, 9
