@@ -7,6 +7,7 @@ module lpi_desc_queue
 (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         port_reset_n,
   input  logic         scan_en,
 
   // descriptor port
@@ -188,7 +189,6 @@ module lpi_desc_queue
       occupancy_q  <= '0;
       accepted_q   <= 1'b0;
       dequeued_q   <= 1'b0;
-      desc_ready_q <= 1'b0;
     end else begin
       accepted_q <= accept;
       dequeued_q <= dequeue;
@@ -197,12 +197,17 @@ module lpi_desc_queue
       end else if (dequeued_q & !accepted_q) begin
         occupancy_q <= occupancy_q - 7'd1;
       end
-      // ready is raised only with the intake empty, and drops after each accept
-      if (desc_ready_q) begin
-        desc_ready_q <= !desc_valid;
-      end else begin
-        desc_ready_q <= intake_clear & !queue_full;
-      end
+    end
+  end
+
+  // ready is raised only with the intake empty, and drops after each accept
+  always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
+      desc_ready_q <= 1'b0;
+    end else if (desc_ready_q) begin
+      desc_ready_q <= !desc_valid;
+    end else begin
+      desc_ready_q <= intake_clear & !queue_full;
     end
   end
 

@@ -7,6 +7,7 @@ module lpi_registers
 (
   input  logic                                     clk,
   input  logic                                     reset_n,
+  input  logic                                     port_reset_n,
 
   // register port
   input  logic                                     reg_req,
@@ -88,14 +89,20 @@ module lpi_registers
     wdata_q <= reg_wdata;
     if (!reset_n) begin
       req_q    <= 1'b0;
-      ack_q    <= 1'b0;
       settle_q <= 1'b0;
       rdata_q  <= '0;
     end else begin
       req_q    <= reg_req;
-      ack_q    <= serve;
       settle_q <= ack_q;
       rdata_q  <= (serve & !write_q) ? read_value : 32'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
+      ack_q <= 1'b0;
+    end else begin
+      ack_q <= serve;
     end
   end
 

@@ -8,6 +8,7 @@ module lpi_reset_tree
   input  logic                 clk,
   input  logic                 rst_sync_n,
   output logic                 top_reset_n,
+  output logic                 port_reset_n,
   output logic [NUM_PARTS-1:0] part_reset_n
 );
 
@@ -18,6 +19,11 @@ module lpi_reset_tree
   always_ff @(posedge clk) begin
     top_reset_n <= rst_sync_n;
   end
+
+  // The handshake outputs towards masters that keep running fall at the first
+  // edge after rst_n falls, from the synchronizer itself, and rise no earlier
+  // than the logic behind them leaves reset.
+  assign port_reset_n = rst_sync_n & top_reset_n;
 
   // Each partition gets its own pair of stages so that every partition leaves
   // reset at the same edge and the placer can spread them along the south band.

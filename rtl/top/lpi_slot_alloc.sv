@@ -7,6 +7,7 @@ module lpi_slot_alloc
 (
   input  logic                           clk,
   input  logic                           reset_n,
+  input  logic                           port_reset_n,
   input  logic                           scan_en,
 
   // queue head and launch conditions
@@ -110,11 +111,17 @@ module lpi_slot_alloc
   always_ff @(posedge clk) begin
     cpl_id_q <= cpl_grid_id;
     if (!reset_n) begin
-      cpl_ready_q   <= 1'b0;
       cpl_pending_q <= 1'b0;
     end else begin
-      cpl_ready_q   <= 1'b1;
       cpl_pending_q <= cpl_valid & cpl_ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
+      cpl_ready_q <= 1'b0;
+    end else begin
+      cpl_ready_q <= 1'b1;
     end
   end
 

@@ -64,6 +64,7 @@ module socorro_lpi
   // ---------------------------------------------------------------- resets
   logic                                     rst_sync_n;
   logic                                     top_reset_n;
+  logic                                     port_reset_n;
   logic [NUM_PARTS-1:0]                     part_reset_n;
 
   // ----------------------------------------------------------- launch path
@@ -155,6 +156,7 @@ module socorro_lpi
     .clk          (clk),
     .rst_sync_n   (rst_sync_n),
     .top_reset_n  (top_reset_n),
+    .port_reset_n (port_reset_n),
     .part_reset_n (part_reset_n)
   );
 
@@ -162,6 +164,7 @@ module socorro_lpi
   lpi_desc_queue u_desc_queue (
     .clk             (clk),
     .reset_n         (top_reset_n),
+    .port_reset_n    (port_reset_n),
     .scan_en         (scan_en),
     .desc_valid      (desc_valid),
     .desc_ready      (desc_ready),
@@ -182,6 +185,7 @@ module socorro_lpi
   lpi_slot_alloc u_slot_alloc (
     .clk             (clk),
     .reset_n         (top_reset_n),
+    .port_reset_n    (port_reset_n),
     .scan_en         (scan_en),
     .head_ready      (head_ready),
     .head_grid_id    (head_descriptor[DESC_GRID_ID_LSB +: 32]),
@@ -318,6 +322,7 @@ module socorro_lpi
   lpi_registers u_registers (
     .clk                  (clk),
     .reset_n              (top_reset_n),
+    .port_reset_n         (port_reset_n),
     .reg_req              (reg_req),
     .reg_ack              (reg_ack),
     .reg_write            (reg_write),
