@@ -181,7 +181,7 @@ module lpi_bcast_root
   // A staging read that the SRAM takes at edge 0 must sit in the root word
   // register after edge 1, with its own slot and word index.
   read_to_root : assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
     $past(send_q, 2) |-> (bc_valid_q
                           && (bc_word_q == $past(word_q, 2))
                           && (bc_slot_q == $past(meta_slot[block_q], 2)))
