@@ -1,0 +1,59 @@
+// ============================================================================
+// lpi_tb_cpl_source.sv : grid completion source
+// ============================================================================
+
+module lpi_tb_cpl_source
+  import lpi_pkg::*;
+  import lpi_tb_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  output logic          cpl_valid,
+  input  logic          cpl_ready,
+  output logic [31:0]   cpl_grid_id
+);
+
+  bit           reset_before;
+  int           edges_since_reset;
+  int           sent;
+
+  initial begin
+    cpl_valid   = 1'b0;
+    cpl_grid_id = '0;
+  end
+
+  // Like the descriptor source, this master keeps running through a reset.
+  always @(posedge clk) begin
+    completion_t entry;
+
+    if (!rst_n && reset_before && cpl_ready)
+      fail("cpl_ready high during reset");
+    if (rst_n && edges_since_reset < 3 && cpl_ready)
+      fail("cpl_ready high before the reset synchronizer released");
+    edges_since_reset = rst_n ? edges_since_reset + 1 : 0;
+    reset_before      = !rst_n;
+
+    if (rst_n)
+      completion_policy_step();
+
+    if (cpl_valid && cpl_ready) begin
+      sent++;
+      if (rst_n)
+        completion_accepted(cpl_grid_id);
+      else
+        note("completion taken at the reset edge is discarded");
+    end
+
+    if (cpl_valid && !cpl_ready)
+      ;
+    else if (completions_pending.size() > 0 && int'(completions_pending[0].due) <= cycle) begin
+      entry = completions_pending.pop_front();
+      cpl_valid   <= 1'b1;
+      cpl_grid_id <= entry.grid_id;
+    end else begin
+      cpl_valid   <= 1'b0;
+      cpl_grid_id <= 32'(cycle) * 32'h0101_0101;
+    end
+  end
+
+endmodule

@@ -1,0 +1,67 @@
+// ============================================================================
+// lpi_tb_desc_source.sv : launch descriptor source
+// ============================================================================
+
+module lpi_tb_desc_source
+  import lpi_pkg::*;
+  import lpi_tb_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  output logic          desc_valid,
+  input  logic          desc_ready,
+  output logic [255:0]  desc_data
+);
+
+  lpi_tb_random  rng;
+  bit            seeded;
+  int            gap;
+  bit            reset_before;
+  int            edges_since_reset;
+  int            discarded;
+
+  initial begin
+    desc_valid = 1'b0;
+    desc_data  = '0;
+  end
+
+  // The source is the launch master, which keeps running through a reset:
+  // a descriptor waits with valid high until it is taken.
+  always @(posedge clk) begin
+    logic [255:0] value;
+    if (!seeded) begin
+      rng    = new(seed_stream(11));
+      seeded = 1'b1;
+    end
+
+    if (!rst_n && reset_before && desc_ready)
+      fail("desc_ready high during reset");
+    if (rst_n && edges_since_reset < 3 && desc_ready)
+      fail("desc_ready high before the reset synchronizer released");
+    edges_since_reset = rst_n ? edges_since_reset + 1 : 0;
+    reset_before      = !rst_n;
+
+    if (desc_valid && desc_ready) begin
+      if (rst_n)
+        void'(accept_descriptor(desc_data));
+      else begin
+        discarded++;
+        note("descriptor taken at the reset edge is discarded");
+      end
+      gap = rng.range(0, descriptor_gap_max);
+    end
+
+    if (desc_valid && !desc_ready)
+      ;
+    else if (gap > 0) begin
+      gap--;
+      desc_valid <= 1'b0;
+    end else if (descriptors_waiting.size() > 0) begin
+      value = descriptors_waiting.pop_front();
+      desc_valid <= 1'b1;
+      desc_data  <= value;
+    end else
+      desc_valid <= 1'b0;
+  end
+
+endmodule
