@@ -9,7 +9,9 @@ The plan was reviewed before design work by engineers who had no part in it
 and had only the requirements and the plan. They worked concrete cases through
 it, recomputed its budgets and reported faults they could show, each with its
 failing case. A second review of the revised plan found five more cases
-(rows 9 to 13). The fixes below are part of the specification.
+(rows 9 to 13). Row 14 is a change of the replay architecture made while the
+partition RTL was written, and it was checked in the same way. The fixes below
+are part of the specification.
 
 2. Findings
 ===========
@@ -153,6 +155,22 @@ Bench runs are named by their ``test=`` argument.
      - medium
      - Widened to 11, 11 and 7 bits from reserved bits, holding plain values.
      - ``test=workload`` (block dimensions 1024, 1024 and 64)
+   * - 14
+     - A replay read granted in cycle t took its SRAM address straight from
+       the grant logic so that its ports could take it in t+1. That path
+       missed the clock by about 50 ps in trial synthesis of the partition.
+       Registering the address alone breaks the planned rules. The cycle
+       model then granted a port reads beyond its credit, and let a port
+       write a lag or station word ahead of its own replay word under way.
+     - high
+     - The lane is pipelined (issue register, SRAM read, lane register), and
+       ports take a read in t+3. The reads in the three stages count against
+       the port's credit. A port that rejoins stores the station word in its
+       lag buffer and waits for its reads under way before it pops the buffer
+       or takes live words. The owe bit clears one cycle after the output
+       register takes the last word. The replay cycle model follows these
+       rules and passes.
+     - ``make model`` (replay_cycle), ``test=replay``
 
 3. Checked and found sound
 ==========================

@@ -139,7 +139,7 @@ order of index from west to east.
 ==================
 
 The partition ``lpi_part`` has the ports below, grouped like the top's. Its
-parameter ``LAG_DEPTH`` (default 4, 1 to 5) sets the lag-buffer depth and does
+parameter ``LAG_DEPTH`` (5, from the allowed 1 to 5) sets the lag-buffer depth and does
 not change the ports. Input and output delays are in ps in func mode. The
 derivation of the budgets is given in the specification, section 16.
 
@@ -277,7 +277,7 @@ partition.
 * When a bit is cleared, the core receives no word that reaches its partition
   after the configuration delay. It keeps a leading part, possibly empty, of
   the block it was receiving, and nothing of later blocks. Its lag buffer and
-  pending replay are dropped, including a replay word already read for it, and
+  pending replay are dropped, including replay words already read for it, and
   it no longer holds a slot bound.
 * Neither change alters the credit count, and a disabled core's ``REPLAY`` bit
   is 0.
@@ -468,7 +468,7 @@ results are allowed.
      - The core receives nothing of that block and starts at word 0 of the
        next block of its mask.
    * - Enable bit cleared while the core's port is in replay
-     - The replay, the lag buffer and a replay word already read for the
+     - The replay, the lag buffer and the replay words already read for the
        core are dropped, and ``REPLAY`` shows 0 within the status delay. The
        core keeps a leading part of the block it was receiving. Slots held
        only by this core can be released. The credit count is unchanged.

@@ -49,9 +49,25 @@ partition  slot tracker            per slot and version, whether a port still
                                    owes words
 =========  ======================  ==============================================  ==============
 
-The lag-buffer depth ``LAG_DEPTH`` of ``lpi_part`` is the sizing parameter. It
-is 4 by default and may be set from 1 to 5 after the first synthesis, to bring
-the partition nearest its planned size. The top level does not override it.
+The lag-buffer depth ``LAG_DEPTH`` of ``lpi_part`` is the sizing parameter.
+It was planned at 4, with 1 to 5 allowed, and is set from the first synthesis
+to bring the partition nearest its planned size. Trial synthesis gave the
+counts below, all short of the planned 69,000, so ``LAG_DEPTH`` is 5. The top
+level does not override it.
+
+=========  ==============  ==========
+Depth      Cells           Registers
+=========  ==============  ==========
+1          23,561          6,909
+2          28,586          9,277
+3          30,991          11,597
+4          38,394          13,933
+5          40,528          16,253
+=========  ==============  ==========
+
+These counts come from trial synthesis of the partition RTL of this revision at
+the slow corner, before scan insertion and layout. The lag buffers are clock
+gated, one gate per entry, which avoids about 9,000 enable multiplexers.
 
 
 2. Operation
@@ -290,14 +306,16 @@ design does not look at the bus.
 
 Each core port holds a credit counter, a lag buffer of ``LAG_DEPTH`` entries,
 a replay pointer, one owe bit for each slot and an output register on the port
-pins. In each cycle the output register takes at most one word. The replay lane
-word comes first, then the head of the lag buffer, then the station's local
-copy. A port is in one of the three states below.
+pins. In each cycle the output register takes at most one word. A replay lane
+word for the port is always taken. The head of the lag buffer, and after it the
+station's local copy, are taken only while no replay read issued for the port
+is still under way. A port is in one of the three states below.
 
 =========  ===========================================  ============================
 State      Condition                                    Next word comes from
 =========  ===========================================  ============================
-live       holds credit, lag buffer empty               the broadcast
+live       holds credit, lag buffer empty, no replay    the broadcast
+           read under way
 lagging    words wait in the lag buffer                 the lag-buffer head, one per
                                                         credit, while each new word
                                                         of its blocks joins the
@@ -307,9 +325,12 @@ replay     a word of its blocks arrived while the lag   the lag buffer until emp
 =========  ===========================================  ============================
 
 A port owes a block from the cycle in which the block's word 0 reaches it,
-while its core is enabled and named in the mask, until its output register
-takes the block's last word. The owe bit of the slot is set at word 0 and
-cleared at the last word. A disabled port owes nothing.
+while its core is enabled and named in the mask, until the last word of the
+block is on its pins. The owe bit of the slot is set at the edge that ends the
+cycle of word 0. It is cleared at the edge that ends the cycle in which
+``core_wvalid`` and ``core_wlast`` are high for that word, one cycle after the
+output register has taken it, because the bit is set and cleared from
+registered signals only. A disabled port owes nothing.
 
 8.2 Entering and leaving replay
 -------------------------------
@@ -318,7 +339,9 @@ The lag buffer can be read and written in the same cycle. A station word of the
 port's blocks that finds the buffer full after this cycle's read is not stored.
 The port then enters replay with its replay pointer at that word. A port in
 replay first empties its lag buffer, one word per credit, and takes mirror
-words only once the buffer is empty.
+words only once the buffer is empty. The scheduler takes over the pointer in
+the cycle after the overflow and can serve the port from the cycle after
+that.
 
 In replay the port ignores station words other than its pointer word. Word 0 of
 a new block in its mask is still accepted. It sets the port's owe bit and
@@ -328,18 +351,45 @@ later.
 A port in replay rejoins the broadcast in the two cases below, and is then
 live or lagging again.
 
-* The station presents its pointer word, or the pointer holds the end mark, no
-  later block is owed and the station presents word 0 of a block the port
-  owes. The port writes that word when it holds credit and takes no replay
-  word in the cycle, and otherwise stores it in the lag buffer.
-* Its lag buffer is empty, its pointer word is not yet written in the mirror,
-  and the station word is not one of the port's own, being an idle cycle or a
-  word of a block whose mask excludes the port.
+* The station presents its pointer word, or the pointer holds the end mark
+  and the station presents word 0 of a block in the port's mask.
+* Its lag buffer is empty, its pointer word is not yet written in the mirror
+  (or the pointer holds the end mark), and the station word is not one of the
+  port's own, being an idle cycle or a word of a block whose mask excludes the
+  port.
 
-During a burst a port in replay stays a constant distance behind the
-broadcast, which grows by one word when its next word lies in the mirror SRAM
-being written. It closes the gap in idle cycles and during blocks whose core
-mask excludes it.
+In the first case the station word always goes into the lag buffer, never
+straight to the output register, so it reaches the core one cycle later than a
+live word. Replay reads issued before the rejoin are still under way for up to
+three cycles (section 8.4). The port takes them from the replay lane as they
+arrive, and it pops its lag buffer or takes station words only when none is
+left. Words that reach the station meanwhile join the lag buffer, so a port
+that rejoins during a burst holds up to three words there until idle cycles
+let it drain. With ``LAG_DEPTH`` below 3 such a port goes back into replay.
+Storing the rejoin word keeps the output select on registered state,
+and it keeps that word behind the read issued in the cycle before the rejoin.
+
+The distance of a port in replay is the number of words between its pointer
+word and the station word. The port's read is held in every cycle in which the
+station word has the same word[1:0] as its pointer word, because that mirror
+SRAM is written in the cycle the read would use. While the port is the oldest
+candidate and holds credit for the reads under way, the following hold.
+
+* During a burst within one block the distance stays constant when it is not
+  a multiple of 4, and grows by one word in each cycle in which it is.
+* Each idle cycle cuts the distance by one word. When that leaves a nonzero
+  multiple of 4 and the burst goes on in the same block, its next word adds the
+  word back, so one idle cycle cannot carry a port past such a distance. Two
+  consecutive idle cycles can.
+* At a distance of one word, one idle cycle brings the pointer level with the
+  station, and the port rejoins in the next cycle.
+* During a block whose mask excludes the port, the port is served in every
+  cycle but at most one for each of its blocks that it replays.
+
+Across a block boundary the held cycles follow the word indexes, which differ
+from the distance by the older block's length modulo 4. A port whose credit
+count does not exceed its reads under way, or one that loses the read to an
+older word, falls further behind.
 
 8.3 Mirror
 ----------
@@ -355,29 +405,49 @@ other three. The mirror holds all eight slots, 16 KB.
 
 The replay scheduler issues at most one mirror read per cycle. A port is a
 candidate when it is enabled and in replay, its lag buffer is empty, its
-pointer word was written into the mirror at an earlier edge, and it keeps at
-least one credit after the replay word it takes in the cycle. The read is
-chosen under the following rules.
+pointer word reached the station in an earlier cycle (and is therefore written
+into the mirror no later than the edge that issues the read), and its credit
+count exceeds the number of replay reads already issued for it and not yet
+taken by its output register (0 to 3). The read is chosen under the following
+rules.
 
 * The oldest candidate word is read. Its block stands first in the block
   order, and within that block it has the lowest word index.
-* When the oldest word's mirror SRAM is written in the cycle, the oldest
-  candidate word on a free SRAM is read instead, or none if there is no such
-  word.
+* When the oldest word lies in the mirror SRAM of the current station word,
+  which is written in the cycle in which the read would address the SRAM, the
+  oldest candidate word on another SRAM is read instead, or none if there is
+  no such word.
 * Every candidate whose pointer is at exactly the word read gets its bit in
   the lane mask.
 
 The replay pointer advances when the read is issued. Past the last word of a
-block it moves to the port's next owed block in block order, or to an end mark
-when no later block is owed. An end mark is resolved again in every later
-cycle from the registered block order and owe bits, so a block that starts in
-the cycle of the read is still found.
+block it moves to the port's oldest owed block that arrived after the pointer's
+block, taken from the registered block order and owe bits. When there is none,
+it moves to word 0 of a block in the port's mask whose word 0 is on the station
+in that cycle, so a block that starts in the cycle of the read is still found.
+Otherwise it holds the end mark, which is not resolved again, because no later
+block of the port can have started. The port then rejoins in the next cycle
+without a word of its own on the station, or at word 0 of its next block.
 
-The replay lane is the read register of the mirror SRAMs, with slot, version,
-word index and a 16-bit port mask registered beside it. A read issued in cycle
-t is taken by the ports of its mask in cycle t+1. The version comes from the
-partition's version table of the slot. The broadcast word and the replay lane
-feed the 16 output registers side by side.
+A read granted in cycle t reaches the ports in three register stages, so its
+ports take it in cycle t+3. Each stage carries the 16-bit port mask, slot and
+word index, and the version comes from the partition's version table of the
+slot in cycle t+1.
+
+=====  ==============================================================
+Cycle  Replay read
+=====  ==============================================================
+t      grant, from registered pointers and the station word
+t+1    issue register drives the mirror SRAM address, the SRAM reads
+t+2    SRAM output
+t+3    lane register, taken by the output registers of its mask
+=====  ==============================================================
+
+The grant does not drive the SRAM address directly because that path missed
+the clock by about 50 ps in trial synthesis. A port's reads in the three
+stages count against its credit, and a port leaving replay waits for them
+(section 8.2). The broadcast word and the replay lane feed the 16 output
+registers side by side.
 
 8.5 Block order
 ---------------
@@ -413,9 +483,9 @@ an older one.
 
 Clearing the bit takes effect at once. In that cycle the port empties its lag
 buffer, clears its owe bits and drops its replay pointer, so it counts as
-drained for all slots. It also drops its bit from the mask of a replay lane
-word already issued, which is then not written to the core. Neither change
-alters the credit count. The enable mask is all ones after reset.
+drained for all slots. It also drops its bit from the masks of the replay reads
+already issued, up to three, which are then not written to the core. Neither
+change alters the credit count. The enable mask is all ones after reset.
 
 
 10. Slots
@@ -912,14 +982,17 @@ cells                           about 69,000 per partition and 35,000 at the top
 The slot life cycle and the replay rules of sections 8 to 10 are checked
 exhaustively in two Murphi models. One follows the messages between the
 allocator, the root, the partitions and the cores with arbitrary delays, and
-the other follows one partition clock by clock. Both pass under the rules as
-stated in those sections. The models, what they leave out and their run figures
-are described in ``doc/models.rst``.
+the other follows one partition clock by clock. The cycle model follows the
+partition RTL, with the three-stage replay lane, the reads under way counted
+against credit, the rejoin through the lag buffer and the owe bit that clears
+one cycle after the output register takes the last word. Both pass under the rules as stated in those sections. The
+models, what they leave out and their run figures are described in
+``doc/models.rst``.
 
-Every counterexample the models produced is a case of the bench's model-case
-run. One was met while a model was written, and the others come from
-alternative rules that were run to show that the properties fail on them. The
-cases are listed below, with the rule each one guards.
+The counterexamples below are cases of the bench's model-case run. One was met
+while a model was written, and the others come from alternative rules that
+were run to show that the properties fail on them. The cases are listed with
+the rule each one guards.
 
 .. list-table::
    :header-rows: 1
@@ -932,7 +1005,7 @@ cases are listed below, with the rule each one guards.
        (its own). Block B, for all cores, starts in the cycle in which the
        replay read of A word 3 is issued.
      - The port receives A words 0 to 3 and then B words 0 to 3, each once.
-     - end mark resolved again, 8.4
+     - block starting at the read, 8.4
    * - After reset, a descriptor for grid G and its completion at once, then
        a second descriptor for G.
      - The second waits until every core in the first mask has the first
@@ -958,3 +1031,10 @@ cases are listed below, with the rule each one guards.
        issued, then set again.
      - The core receives nothing until word 0 of the next block in its mask.
      - lane bit dropped, 9
+
+Three alternative rules of the pipelined lane were also run and failed (the
+models document, section 6.7 to 6.9): credit that counts only the lane word,
+a lag buffer that waits only for the lane register, and a rejoin word sent
+straight to the output register. They are not cases of the model-case run.
+The rules they guard are the credit rule of section 8.4 and the rejoin of
+section 8.2, which the bench's replay run exercises.
