@@ -17,9 +17,9 @@ source [file join [file dirname [info script]] lpi_common.sdc]
 set outside [at_mean_arrival clk]
 
 # ---------------------------------------------------------------- host bus station
-set_input_delay  {*}$outside -max 410 [get_ports pass_in_*]
+set_input_delay  {*}$outside -max 440 [get_ports pass_in_*]
 set_input_delay  {*}$outside -min 0   [get_ports pass_in_*]
-set_output_delay {*}$outside -max 340 [get_ports pass_out_*]
+set_output_delay {*}$outside -max 380 [get_ports pass_out_*]
 set_output_delay {*}$outside -min 0   [get_ports pass_out_*]
 
 # ---------------------------------------------------------------- broadcast station
@@ -29,9 +29,9 @@ set_output_delay {*}$outside -max 310 [get_ports bc_out_*]
 set_output_delay {*}$outside -min 0   [get_ports bc_out_*]
 
 # ---------------------------------------------------------------- core ports
-set_input_delay  {*}$outside -max 245 [get_ports core_credit*]
+set_input_delay  {*}$outside -max 280 [get_ports core_credit*]
 set_input_delay  {*}$outside -min 0   [get_ports core_credit*]
-set_output_delay {*}$outside -max 245 [get_ports core_w*]
+set_output_delay {*}$outside -max 280 [get_ports core_w*]
 set_output_delay {*}$outside -min 0   [get_ports core_w*]
 
 # ---------------------------------------------------------------- south band

@@ -151,8 +151,8 @@ Port                        Width  Dir  Edge   Delay  Meaning
 ``scan_en``                 1      in   south  1000   scan shift enable, shift mode
 ``scan_in``                 16     in   south  1000   chain inputs, shift mode
 ``scan_out``                16     out  south  1000   chain outputs, shift mode, tied to 0 in the RTL
-``pass_in_*``               528    in   west   410    host bus from the west, ports as at the top
-``pass_out_*``              528    out  east   340    host bus to the east, one register after
+``pass_in_*``               528    in   west   440    host bus from the west, ports as at the top
+``pass_out_*``              528    out  east   380    host bus to the east, one register after
                                                       ``pass_in_``, no reset
 ``bc_in_valid``             1      in   west   380    broadcast word present
 ``bc_in_data``              128    in   west   380    broadcast word data
@@ -173,13 +173,13 @@ Port                        Width  Dir  Edge   Delay  Meaning
                                                       ``stat_drained_version``
 ``stat_drained_version``    32     out  south  400    bits [4s+3:4s], version of slot s whose last
                                                       word was received most recently
-``core_wvalid``             16     out  n/s    245    local core n takes a word in this cycle
-``core_wslot``              48     out  n/s    245    slot, 3 bits per core
-``core_wversion``           64     out  n/s    245    version, 4 bits per core
-``core_wword``              112    out  n/s    245    word index, 7 bits per core
-``core_wlast``              16     out  n/s    245    last word of the block
-``core_wdata``              2048   out  n/s    245    word data, 128 bits per core
-``core_credit``             16     in   n/s    245    one credit returned by local core n
+``core_wvalid``             16     out  n/s    280    local core n takes a word in this cycle
+``core_wslot``              48     out  n/s    280    slot, 3 bits per core
+``core_wversion``           64     out  n/s    280    version, 4 bits per core
+``core_wword``              112    out  n/s    280    word index, 7 bits per core
+``core_wlast``              16     out  n/s    280    last word of the block
+``core_wdata``              2048   out  n/s    280    word data, 128 bits per core
+``core_credit``             16     in   n/s    280    one credit returned by local core n
 ==========================  =====  ===  =====  =====  ===================================================
 
 The core ports are packed by local index as at the top, with local cores 0 to

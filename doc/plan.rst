@@ -883,21 +883,21 @@ and the two paths together with the channel must fit in 647 ps.
      - Output (ps)
      - Derivation
    * - ``pass_in_*``, ``pass_out_*``
-     - 410
-     - 340
-     - 237 ps in, 307 ps out, 103 ps for the channel. ``u_part3``'s
-       ``pass_out_`` is the strip's (330 ps outside, 10 ps of top wire).
-       ``u_part0``'s ``pass_in_`` is reached from the strip's pins (330 ps)
-       over about 100 um of top wire (80 ps).
+     - 440
+     - 380
+     - 207 ps in, 267 ps out, 173 ps for the channel. ``u_part3``'s
+       ``pass_out_`` is the strip's (330 ps outside, 50 ps for the top's port
+       buffer and wire). ``u_part0``'s ``pass_in_`` is reached from the
+       strip's pins (330 ps) over about 110 um of top wire, buffered (110 ps).
    * - ``bc_in_*``, ``bc_out_*``
      - 380
      - 310
      - 267 ps in, 337 ps out, 43 ps for the channel. The root is about 40 um
        from ``u_part0``.
    * - ``core_*``
-     - 245
-     - 245
-     - the strip's 235 ps and 10 ps of top wire
+     - 280
+     - 280
+     - the strip's 235 ps and 45 ps for the top's port buffer and wire
    * - ``cfg_enable``, ``rst_n``
      - 400
      -
@@ -913,6 +913,11 @@ and the two paths together with the channel must fit in 647 ps.
 
 Clock uncertainty, derates, the driver (BUFx4_ASAP7_75t_R) and the 4 fF load
 are as at the top.
+
+The host-bus and core budgets were first 410/340 and 245/245 ps. The top's
+first routed layout gave the top only 10 to 80 ps on those paths, which its
+port buffers and the 5% derate over about 480 ps of clock latency exceeded by
+3 to 10 ps (runs record 4), so the partition takes 35 to 40 ps less.
 
 
 17. Metal and power

@@ -37,8 +37,8 @@ reason = "scan flip-flops, lockup latches and chains are added by the layout flo
 [[timing.port]]
 name      = ["pass_in_*", "pass_out_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.410]
-output_ns = [0.0, 0.340]
+input_ns  = [0.0, 0.440]
+output_ns = [0.0, 0.380]
 
 [[timing.port]]
 name      = ["bc_in_*", "bc_out_*"]
@@ -49,8 +49,8 @@ output_ns = [0.0, 0.310]
 [[timing.port]]
 name      = ["core_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.245]
-output_ns = [0.0, 0.245]
+input_ns  = [0.0, 0.280]
+output_ns = [0.0, 0.280]
 
 [[timing.port]]
 name      = ["rst_n", "cfg_*", "stat_*", "scan_*"]
