@@ -1,14 +1,53 @@
 # ============================================================================
-# socorro_lpi.mk : top-level layout inputs and floorplan checks
+# socorro_lpi.mk : top-level layout stages and floorplan checks
 # ============================================================================
 
 # ---------------------------------------------------------------- partition views
 # Every top stage reads the partition's abstract; placement also times through
-# its views once the partition flow has written them.
-top_stages := floorplan pdn scan place
+# its views once the partition flow has written them. The clock tree and later
+# stages need the slow and fast views for the partition's insertion delay.
+top_stages := floorplan pdn scan place cts route finish
+top_sdc    := constraints/socorro_lpi_func.sdc constraints/lpi_common.sdc
+top_views  := build/lpi_part/views/lpi_part_ss.lib build/lpi_part/views/lpi_part_ff.lib
 
 $(foreach stage,$(top_stages),build/socorro_lpi/$(stage).sum): build/lpi_part/views/lpi_part.lef flow/socorro_lpi/views.tcl
-build/socorro_lpi/place.sum: $(wildcard build/lpi_part/views/lpi_part_ss.lib build/lpi_part/views/lpi_part_ff.lib)
+build/socorro_lpi/place.sum: $(wildcard $(top_views))
+$(foreach stage,cts route finish,build/socorro_lpi/$(stage).sum): $(top_views) flow/socorro_lpi/clock.tcl
+$(foreach stage,pdn place cts route finish,build/socorro_lpi/$(stage).sum): flow/socorro_lpi/figures.tcl
+
+# ---------------------------------------------------------------- clock tree to final database
+# The rules come from flow.mk, so that a stage reruns when the content of its
+# inputs changes and every later stage follows it.
+$(eval $(call stage_rules,socorro_lpi,cts,build/socorro_lpi/place.odb,$(top_sdc)))
+$(eval $(call stage_rules,socorro_lpi,route,build/socorro_lpi/cts.odb,$(top_sdc)))
+$(eval $(call stage_rules,socorro_lpi,finish,build/socorro_lpi/route.odb,$(top_sdc),build/socorro_lpi/final.odb build/socorro_lpi/final.def build/socorro_lpi/final.v))
+
+# ---------------------------------------------------------------- GDS
+# The top's DEF is streamed with the platform's layer map, with the cells and
+# the partition as instances of their own layouts.
+TOP_GDS_MERGE := QT_QPA_PLATFORM=offscreen klayout -zz -r flow/socorro_lpi/gds.py
+
+build/socorro_lpi/final.gds.sum: build/socorro_lpi/final.def flow/socorro_lpi/gds.py \
+  build/lpi_part/views/lpi_part.lef build/lpi_part/final.gds
+build/socorro_lpi/final.gds.sum: command = $(TOP_GDS_MERGE)
+
+build/socorro_lpi/final.gds: build/socorro_lpi/final.gds.sum
+	@rm -f $@
+	$(TOP_GDS_MERGE) -rd def_file=build/socorro_lpi/final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd block_lef=build/lpi_part/views/lpi_part.lef -rd block_gds=build/lpi_part/final.gds \
+	  > build/socorro_lpi/final.gds.log 2>&1 || { rm -f $@; tail -n 30 build/socorro_lpi/final.gds.log; exit 1; }
+	@grep -h "^gds:" build/socorro_lpi/final.gds.log || true
+
+# The picture needs the partition's abstract beside the platform's cells.
+build/socorro_lpi/final.png.sum: build/socorro_lpi/final.def build/lpi_part/views/lpi_part.lef flow/socorro_lpi/picture.tcl
+build/socorro_lpi/final.png.sum: command = $(PICTURE)
+
+build/socorro_lpi/final.png: build/socorro_lpi/final.png.sum
+	PICTURE_DEF=build/socorro_lpi/final.def PICTURE_BLOCK_LEF=build/lpi_part/views/lpi_part.lef PICTURE_IMAGE=$@ \
+	  $(PICTURE) flow/socorro_lpi/picture.tcl > $@.log 2>&1 || { tail -n 30 $@.log; exit 1; }
+
+.PHONY: socorro_lpi-layout
+socorro_lpi-layout: build/socorro_lpi/final.gds build/socorro_lpi/final.png
 
 # ---------------------------------------------------------------- floorplan checks
 FLOORPLAN_CHECK := python3 scripts/check_floorplan.py

@@ -15,9 +15,15 @@ foreach macro {fakeram_256x128 fakeram7_256x256 fakeram7_64x256} {
 }
 
 # ---------------------------------------------------------------- timing corners
-# The SRAMs have a typical view only, which both corners take.
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+# A session may name its corners in ::corners beforehand; a timing view is
+# written with one corner alone. The SRAMs have a typical view only, which
+# every corner takes.
+if {![info exists ::corners]} {
+  set ::corners {slow fast}
+}
+define_corners {*}$::corners
+foreach corner $::corners {
+  set process [dict get {slow SS typical TT fast FF} $corner]
   foreach flavour {RVT LVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz

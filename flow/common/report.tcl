@@ -2,8 +2,9 @@
 # report.tcl : timing, area and threshold figures of a stage
 # ============================================================================
 
-# Writes build_dir/STAGE_report.txt and prints its summary lines. Setup is read
-# at the slow corner; hold before the clock tree is shown for reference only.
+# Writes build_dir/STAGE_report.txt and prints its summary lines. The plain
+# slack lines are the worst over all corners, the others those of each corner;
+# hold before the clock tree is shown for reference only.
 proc report_stage {stage} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -46,8 +47,27 @@ proc report_stage {stage} {
     [format "%-24s %.1f" setup_tns_ps [sta::total_negative_slack -max]] \
     [format "%-24s %d" setup_failing_ends [sta::endpoint_violation_count max]] \
     [format "%-24s %.2f" hold_wns_ps [sta::worst_slack -min]] \
+    [format "%-24s %.1f" hold_tns_ps [sta::total_negative_slack -min]] \
+    [format "%-24s %d" hold_failing_ends [sta::endpoint_violation_count min]] \
     [format "%-24s %d" slew_violations [sta::max_slew_violation_count]] \
     [format "%-24s %d" cap_violations [sta::max_capacitance_violation_count]]]
+
+  # The scan lockup latches borrow time and always read zero setup slack, so
+  # the worst setup slack of the flops and outputs is given as well.
+  set ends [concat [all_registers -edge_triggered -data_pins] [all_outputs]]
+  set slacks [lmap pin $ends {
+    set slack [get_property $pin slack_max]
+    expr {[string is double -strict $slack] ? $slack : [continue]}
+  }]
+  lappend summary [format "%-24s %.2f" setup_wns_flops_ps [tcl::mathfunc::min {*}$slacks]]
+
+  foreach corner $::corners {
+    foreach {check kind} {setup max hold min} {
+      lappend summary \
+        [format "%-24s %.2f" ${check}_wns_${corner}_ps [sta::worst_slack -corner $corner -$kind]] \
+        [format "%-24s %.1f" ${check}_tns_${corner}_ps [sta::total_negative_slack -corner $corner -$kind]]
+    }
+  }
 
   set out [open $file w]
   puts $out [join $summary \n]
@@ -56,9 +76,21 @@ proc report_stage {stage} {
     puts "$stage: $line"
   }
 
-  # setup paths at the slow corner, limits and missing constraints
-  report_checks -corner slow -path_delay max -group_path_count 20 -format end >> $file
-  report_checks -corner slow -path_delay max -fields {slew cap fanout} -digits 1 >> $file
+  # setup paths at the slow corner, or the one corner loaded, limits and
+  # missing constraints
+  set corner [expr {"slow" in $::corners ? "slow" : [lindex $::corners 0]}]
+  report_checks -corner $corner -path_delay max -group_path_count 20 -format end >> $file
+  report_checks -corner $corner -path_delay max -fields {slew cap fanout} -digits 1 >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
   check_setup -verbose >> $file
+}
+
+# Extracts the routed design, hands the parasitics to the timer by SPEF and
+# reads the constraints again, so that the port budgets count from the mean
+# clock arrival on extracted wires, as at sign-off.
+proc read_extracted {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef  $spef
+  read_sdc   $::sdc_file
 }

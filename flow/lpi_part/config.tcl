@@ -7,11 +7,11 @@ set build_dir        $::env(BUILD_DIR)
 set sdc_file         constraints/lpi_part_func.sdc
 
 # ---------------------------------------------------------------- floorplan
-# The utilization holds for the placed design. Placement adds port buffers,
-# repair buffers and the scan_en tree to the scan netlist: 11 percent of its
-# area on the first full runs.
+# The utilization holds for the finished design. Port buffers, the scan_en
+# tree, the clock tree, hold buffers and repair add 17 percent to the scan
+# netlist's area by the end of routing, of which placement adds 11.
 set utilization      0.56
-set place_growth     1.11
+set place_growth     1.17
 set aspect           [expr {165.0 / 145.0}]
 set core_margin      2.16
 set site             asap7sc7p5t
@@ -49,8 +49,15 @@ set strap6_pitch     10.8
 set strap6_offset    0.513
 
 # ---------------------------------------------------------------- routing
+# Detailed routing starts only from a global route without overflow whose
+# slow-corner setup slack, on global-route parasitics, is above the gate.
 set signal_layers    M2-M6
 set clock_layers     M4-M6
+set route_adjustment 0.25
+set route_setup_gate -20.0
+set antenna_margin   10
+set route_bottom     M2
+set route_top        M6
 
 # ---------------------------------------------------------------- scan
 # Flops that stay out of the chains, such as synchronizer stages, which a chain
@@ -61,6 +68,10 @@ set lockup_master    DLLx1_ASAP7_75t_R
 set scan_buffer      BUFx4_ASAP7_75t_R
 set scan_bin         12.0
 
+# After the clock tree, flops are regrouped by clock leaf within windows of
+# this many places along each chain.
+set scan_window      48
+
 # ---------------------------------------------------------------- placement
 # The platform's list, plus the flops without a scan twin.
 set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
@@ -69,3 +80,37 @@ set place_density    0.65
 # Port buffers in LVT: the buses cross the partition in one cycle and need
 # their speed, while the SLVT share is kept for the logic.
 set port_buffer      BUFx3_ASAP7_75t_L
+
+# ---------------------------------------------------------------- clock tree
+# LVT buffers keep the insertion delay, and with it the spread between
+# corners, short without spending the SLVT share. The skew limit keeps the
+# port registers within the 30 ps of the mean clock arrival that sign-off
+# allows them.
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root       BUFx16f_ASAP7_75t_L
+set clock_skew_limit 25.0
+set sram_clock_lift  2
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+
+# ---------------------------------------------------------------- timing repair
+# The hold margin covers the 4 to 6 ps that flat timing across the levels
+# reads worse than the partition alone.
+set setup_margin     5.0
+set hold_margin      7.0
+
+# Extracted wires read hold about 6 ps lower than the global-route estimate,
+# so repair before detailed routing keeps more in hand.
+set route_hold_margin 12.0
+
+# On extracted wires the margins shrink to what the sign-off targets need,
+# since each repair after detailed routing moves wires that have met.
+set routed_setup_margin 2.0
+set routed_hold_margin  6.0
+
+# ---------------------------------------------------------------- finish
+# Plain fillers only, since decaps added after routing can break spacing to
+# wires. Each threshold flavour fills beside its own cells.
+set fill_cells       {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

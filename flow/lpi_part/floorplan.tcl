@@ -97,7 +97,7 @@ set die_height  [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, SRAMs %.1f um2" $cell_area $scan_growth $macro_area]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 set free_area   [expr {$core_width * $core_height - $macro_area}]
-puts [format "floorplan: utilization outside the SRAMs %.1f%% synthesized, %.1f%% with scan, %.1f%% placed as planned" \
+puts [format "floorplan: utilization outside the SRAMs %.1f%% synthesized, %.1f%% with scan, %.1f%% finished as planned" \
   [expr {100.0 * $cell_area / $free_area}] \
   [expr {100.0 * ($cell_area + $scan_growth) / $free_area}] \
   [expr {100.0 * $placed_area / $free_area}]]

@@ -11,12 +11,14 @@ set partition_views     build/lpi_part/views
 # West to east: the top region, then the partitions with a channel after each,
 # all above a band of top rows along the south edge. Partition origins sit on
 # a grid that every routing layer's tracks share, so that their pins stay on
-# the top's tracks.
+# the top's tracks. The band takes two steps of that grid: at one step its
+# horizontal tracks overflowed under u_part0, where the lines of all four
+# partitions, two stations and u_part0's south port buffers meet.
 set site                asap7sc7p5t
 set core_margin         1.08
 set top_region_width    95.04
 set channel_width       6.0
-set band_height         8.64
+set band_height         17.28
 set partition_master    lpi_part
 set partition_pattern   u_part*
 set partition_orient    R0
@@ -32,6 +34,12 @@ set staging_low         *u_stage_lo*
 set staging_high        *u_stage_hi*
 set staging_orient      R0
 set staging_gap         0.96
+
+# The staging column stands on a strip of band rows along the south edge, so
+# that the band runs on under it into the top region. Without the strip every
+# line between the top region and the band crossed the column on M6 alone,
+# and global routing overflowed there.
+set column_clearance    8.64
 set sram_grid           {0.108 0.048}
 set macro_halo          2.16
 
@@ -47,8 +55,10 @@ set north_band_height   2.16
 set east_band_width     2.16
 
 # Top logic is fenced into the top region, all but the pipeline stages to and
-# from the partitions, which spread along the band.
+# from the partitions, which stand in stations along the band.
 set band_cells          {u_registers.*_stage_q* u_reset_tree.part_stage_*}
+set station_width       12.0
+set station_prefix      station_
 set fence_region        top_region
 set fence_group         top_logic
 
@@ -93,22 +103,126 @@ set scan_inverter       INVx2_ASAP7_75t_R
 # The trunk runs along the band from the clk pin, with a repeater at least
 # every trunk_step um and a tap under each partition's clk pin. Pads of
 # delay_buffer in front of the taps balance the top's registers against the
-# partitions' own insertion delay, to within balance_tolerance ps.
-set trunk_buffer        BUFx16f_ASAP7_75t_SL
-set tap_buffer          BUFx12f_ASAP7_75t_SL
-set partition_tap       BUFx6f_ASAP7_75t_SL
+# partitions' own insertion delay, to within half the delay of one pad. The
+# tree is built of LVT cells, as the partition's is, so that the balance found
+# at the slow corner holds at the fast one too: with SLVT cells the top's tree
+# came out 95 ps late against the partitions at the fast corner.
+set trunk_buffer        BUFx16f_ASAP7_75t_L
+set tap_buffer          BUFx12f_ASAP7_75t_L
+set partition_tap       BUFx6f_ASAP7_75t_L
+set tree_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_root           BUFx16f_ASAP7_75t_L
 set delay_buffer        BUFx2_ASAP7_75t_R
 set trunk_step          150.0
-set clock_max_skew      20
-set balance_tolerance   4
+set clock_skew_limit    20.0
+
+# The partitions' registers are aimed this much later than the top's at the
+# slow corner, half of it at the fast one. Their outputs to the core ports
+# then meet hold at the fast corner without delay cells, which their setup
+# slack at the slow corner can spare.
+set partition_lag       30
 set balance_rounds      12
 set trunk_rule          clock_trunk
+set sram_clock_buffer   BUFx6f_ASAP7_75t_L
+set sram_buffer_delay   20
+set sram_lead           30
+set sram_reach          200.0
 
-# ---------------------------------------------------------------- routing
-set signal_layers       M2-M7
-set clock_layers        M4-M7
+# ---------------------------------------------------------------- timing repair
+# Inputs are timed from the mean clock arrival, early against late, so nearly
+# every input needs some delay for hold; the kit's delay cells serve there.
+set hold_cells          {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}
+set hold_buffer_percent 60
+set setup_margin        0
+set hold_margin         5
+
+# On extracted wires the margins shrink to what sign-off needs, since each
+# repair after detailed routing moves wires that have met.
+set routed_setup_margin 0
+set routed_hold_margin  3
 
 # ---------------------------------------------------------------- placement
 set dont_use            {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set place_density       0.62
-set port_buffer         BUFx4_ASAP7_75t_R
+
+# Output buffers in SLVT: the partitions spend nearly all of their output
+# budgets, and the core ports leave the top little more than its buffer.
+set input_buffer        BUFx4_ASAP7_75t_L
+set output_buffer       BUFx4_ASAP7_75t_SL
+
+# scan_mode is held by case analysis in every mode and takes no buffer.
+set constant_ports      {scan_mode}
+
+# ---------------------------------------------------------------- clock tree
+# The trunk runs along the band from the clk pin, with a repeater at least
+# every trunk_step um and a tap under each partition's clk pin. Pads of
+# delay_buffer in front of the taps balance the top's registers against the
+# partitions' own insertion delay, to within half the delay of one pad. The
+# tree is built of LVT cells, as the partition's is, so that the balance found
+# at the slow corner holds at the fast one too: with SLVT cells the top's tree
+# came out 95 ps late against the partitions at the fast corner.
+set trunk_buffer        BUFx16f_ASAP7_75t_L
+set tap_buffer          BUFx12f_ASAP7_75t_L
+set partition_tap       BUFx6f_ASAP7_75t_L
+set tree_root           BUFx16f_ASAP7_75t_L
+set tree_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set delay_buffer        BUFx2_ASAP7_75t_R
+set trunk_step          150.0
+set trunk_rule          clock_trunk
+set clock_skew_limit    20.0
+set balance_rounds      12
+
+# The partitions' registers are aimed this much later than the top's at the
+# slow corner. Their outputs to the core ports then meet hold at the fast
+# corner without delay cells, and the paths into them gain setup slack.
+set partition_lag       30
+
+# SRAM clock buffers hang on the top's tree where the SRAM takes its edge
+# sram_lead ps before its registers.
+set sram_clock_buffer   BUFx6f_ASAP7_75t_L
+set sram_buffer_delay   20
+set sram_lead           30
+set sram_reach          200.0
+
+# ---------------------------------------------------------------- timing repair
+# Inputs are timed from the mean clock arrival, early against late, so nearly
+# every input needs some delay for hold; the kit's delay cells serve there.
+set hold_cells          {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}
+set hold_buffer_percent 60
+set setup_margin        0
+set hold_margin         5
+
+# On extracted wires the margins shrink to what sign-off needs, since each
+# repair after detailed routing moves wires that have met.
+set routed_setup_margin 0
+set routed_hold_margin  3
+
+# The chain outputs leave u_part3 and cross the strip to the west pins, about
+# 600 um, which the func-mode scan budget does not fit; they count in shift
+# mode. The gate and the setup repairs pass them by, since a repair that
+# meets ends this far behind takes the whole clock as out of reach.
+set repair_exempt       {scan_out*}
+
+# ---------------------------------------------------------------- routing
+# Global-route capacity kept back on each layer, for pin access and the
+# detailed router's own detours.
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set layer_adjustments   {M2-M7 0.25}
+set route_bottom        M2
+set route_top           M7
+
+# Detailed routing starts only from a global route without overflow whose
+# slow-corner setup slack, on global-route parasitics, is above the gate.
+# Global routes read the top's clock tree some 45 ps later than extraction
+# does, which the paths from the west pins into u_part0 lose at the gate and
+# regain once routed, so the gate allows for that.
+set route_setup_gate    -60.0
+
+# ---------------------------------------------------------------- finish
+# Plain fillers only: decaps added after routing can break spacing to wires.
+# Each threshold flavour needs its own, for its implant layer.
+set fill_cells          {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

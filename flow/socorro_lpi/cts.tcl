@@ -6,6 +6,10 @@ source flow/socorro_lpi/config.tcl
 source flow/common/read.tcl
 source flow/socorro_lpi/views.tcl
 source flow/common/rc.tcl
+source flow/common/hooks.tcl
+source flow/common/report.tcl
+source flow/socorro_lpi/clock.tcl
+source flow/socorro_lpi/figures.tcl
 
 read_db $build_dir/place.odb
 set db    [ord::get_db]
@@ -39,67 +43,7 @@ proc centre_x {box} {
   return [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
 }
 
-# The late rise latency at the slow corner, which the balance goes by.
-proc late_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
-
-proc mean_late_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [late_arrival $pin]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-# ---------------------------------------------------------------- partition insertion delay
-# The slow view gives the partition's own tree as max_clock_tree_path on its
-# clock pin, a table over the slew at that pin.
-proc insertion_table {file pin} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if {![regexp -indices [format {pin\s*\(\s*"?%s"?\s*\)\s*\{} $pin] $text found]} {
-    error "no pin $pin in $file"
-  }
-  set pin_text [string range $text [lindex $found 1] end]
-  if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^"]*)"} \
-          $pin_text -> template values]} {
-    error "no max_clock_tree_path on $pin in $file"
-  }
-  set values [split [string map {" " ""} $values] ,]
-  if {$template eq "scalar"} {
-    return [list {0} $values]
-  }
-  set pattern [format {lu_table_template\s*\(\s*%s\s*\)\s*\{[^\}]*index_1\s*\(\s*"([^"]*)"} $template]
-  if {![regexp $pattern $text -> slews]} {
-    error "no template $template in $file"
-  }
-  return [list [split [string map {" " ""} $slews] ,] $values]
-}
-
-proc interpolate {table at} {
-  lassign $table slews values
-  if {[llength $slews] == 1 || $at <= [lindex $slews 0]} {
-    return [lindex $values 0]
-  }
-  for {set i 1} {$i < [llength $slews]} {incr i} {
-    set low  [lindex $slews [expr {$i - 1}]]
-    set high [lindex $slews $i]
-    if {$at <= $high || $i == [llength $slews] - 1} {
-      set share [expr {($at - $low) / ($high - $low)}]
-      set first [lindex $values [expr {$i - 1}]]
-      return [expr {$first + $share * ([lindex $values $i] - $first)}]
-    }
-  }
-}
-
-set slow_view $partition_views/${partition_master}_ss.lib
-if {![file exists $slow_view]} {
-  error "cts: no slow timing view $slow_view, so the partitions' insertion delay is unknown"
-}
-set insertion [insertion_table $slow_view $clock_port]
-puts "cts: partition insertion delay [format %.1f [interpolate $insertion 0]] ps at a sharp edge, from $slow_view"
+puts "cts: partition insertion delay [format %.1f [interpolate $insertion 0]] ps at a sharp edge, slow corner"
 
 # ---------------------------------------------------------------- sinks
 # The clock net is taken apart: partitions, SRAMs and the top's own sinks.
@@ -123,9 +67,14 @@ set partition_pins [lmap item [lsort -real -index 0 $partition_pins] {lindex $it
 set partition_x    [lmap iterm $partition_pins {centre_x [$iterm getBBox]}]
 set partitions     [lsearch -all $partition_x *]
 
-# Registers in the top region hang on the top tap and its clock gates on a
-# tap of their own, so that the gated branches can be delayed less than the
-# rest. Sinks in the band take the tap of the nearest partition.
+# The top's branch leaves the trunk at the west end of the band, under
+# u_part0's west edge. Registers in the top region hang on the top tap and
+# their clock gates on a tap of their own, so that gated branches can be
+# delayed less than the rest. Sinks in the band take the tap of the nearest
+# partition's clk pin.
+set part_box    [[[lindex $partition_pins 0] getInst] getBBox]
+set part_y      [expr {[$part_box yMin] / double($dbu)}]
+set top_tap_x   [expr {[$part_box xMin] / double($dbu) + 1.0}]
 set top_region_east [expr {$core_margin + $top_region_width}]
 proc group_of {iterm} {
   set inst [$iterm getInst]
@@ -152,9 +101,6 @@ dict for {group iterms} $groups {
 # ---------------------------------------------------------------- trunk
 # Root buffer at the clk pin, then one arm west to the top region and one
 # east, with a stop under every partition's clk pin and repeaters between.
-set part_box    [[[lindex $partition_pins 0] getInst] getBBox]
-set part_y      [expr {[$part_box yMin] / double($dbu)}]
-set top_tap_x   [expr {[$part_box xMin] / double($dbu) + 1.0}]
 set trunk_y     [expr {($core_margin + $part_y - $partition_halo) / 2.0}]
 set tap_y       [expr {$part_y - $partition_halo - 0.5}]
 set clock_x     [centre_x [[$block findBTerm $clock_port] getBBox]]
@@ -165,33 +111,35 @@ set root_net    [new_clock_net clock_trunk_root $root {}]
 set trunk_cells [list clock_root]
 set trunk_nets  [list clock_trunk_root]
 
+# An arm leaves a net at x and runs along the band through its stops, with a
+# repeater at least every trunk_step um; it gives each stop's net.
+proc build_arm {net x stops} {
+  set found {}
+  foreach stop $stops {
+    lassign $stop stop_x name
+    set repeaters [expr {int(ceil(abs($stop_x - $x) / $::trunk_step))}]
+    for {set step 1} {$step <= $repeaters} {incr step} {
+      set buffer_x [expr {$x + ($stop_x - $x) * $step / double($repeaters)}]
+      set buffer [new_buffer $::trunk_buffer clock_trunk_[incr ::trunk_index] $buffer_x $::trunk_y]
+      [$buffer findITerm A] connect $net
+      set net [new_clock_net clock_trunk_$::trunk_index $buffer {}]
+      lappend ::trunk_cells [$buffer getName]
+      lappend ::trunk_nets  [$net getName]
+    }
+    dict set found $name $net
+    set x $stop_x
+  }
+  return $found
+}
+
 set stops [list [list $top_tap_x top]]
 foreach x $partition_x index $partitions {
   lappend stops [list $x $index]
 }
 set west [lsort -real -decreasing -index 0 [lmap stop $stops {expr {[lindex $stop 0] < $clock_x ? $stop : [continue]}}]]
 set east [lsort -real -increasing -index 0 [lmap stop $stops {expr {[lindex $stop 0] >= $clock_x ? $stop : [continue]}}]]
-
-set stop_nets   {}
 set trunk_index 0
-foreach arm [list $west $east] {
-  set net $root_net
-  set x   $clock_x
-  foreach stop $arm {
-    lassign $stop stop_x name
-    set repeaters [expr {int(ceil(abs($stop_x - $x) / $trunk_step))}]
-    for {set step 1} {$step <= $repeaters} {incr step} {
-      set buffer_x [expr {$x + ($stop_x - $x) * $step / double($repeaters)}]
-      set buffer [new_buffer $trunk_buffer clock_trunk_[incr trunk_index] $buffer_x $trunk_y]
-      [$buffer findITerm A] connect $net
-      set net [new_clock_net clock_trunk_$trunk_index $buffer {}]
-      lappend trunk_cells [$buffer getName]
-      lappend trunk_nets  [$net getName]
-    }
-    dict set stop_nets $name $net
-    set x $stop_x
-  }
-}
+set stop_nets [dict merge [build_arm $root_net $clock_x $west] [build_arm $root_net $clock_x $east]]
 
 # ---------------------------------------------------------------- taps
 # Each branch starts at a tap of its own, so that pads in front of the tap
@@ -205,16 +153,32 @@ foreach iterm $partition_pins x $partition_x index $partitions {
   lappend trunk_cells [$tap getName]
   lappend trunk_nets  clock_part_$index
 }
+
+# The top's own branches share a stem, whose pads delay them all alike, so
+# that paths between these branches see little clock of their own. From the
+# stem a second arm runs east along the band to the taps of the band's
+# registers.
+set stem [new_buffer $tap_buffer clock_top_stem $top_tap_x $trunk_y]
+[$stem findITerm A] connect [dict get $stop_nets top]
+set stem_net [new_clock_net clock_top_stem $stem {}]
+lappend trunk_cells [$stem getName]
+lappend trunk_nets  clock_top_stem
+
+set band_stops {}
+dict for {group iterms} $groups {
+  if {[regexp {^band(\d+)$} $group -> index]} {
+    lappend band_stops [list [expr {[lindex $partition_x $index] + 2.0}] $group]
+  }
+}
+set group_nets [build_arm $stem_net $top_tap_x [lsort -real -index 0 $band_stops]]
+dict set group_nets top   $stem_net
+dict set group_nets gates $stem_net
+
 set tree_nets {}
 dict for {group iterms} $groups {
-  if {[regexp {^band(\d+)$} $group -> stop]} {
-    set x [expr {[lindex $partition_x $stop] + 2.0}]
-  } else {
-    set stop top
-    set x $top_tap_x
-  }
+  set x [expr {[string match band* $group] ? [lindex [lsearch -inline -index 1 $band_stops $group] 0] : $top_tap_x}]
   set tap [new_buffer $tap_buffer clock_${group}_tap $x $trunk_y]
-  [$tap findITerm A] connect [dict get $stop_nets $stop]
+  [$tap findITerm A] connect [dict get $group_nets $group]
   new_clock_net clock_$group $tap $iterms
   dict set taps $group $tap
   lappend trunk_cells [$tap getName]
@@ -225,28 +189,33 @@ detailed_placement
 # ---------------------------------------------------------------- register trees
 # Trees are built below the taps and each clock gate; the trunk above them
 # stays as it is.
-set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
       lappend tree_nets [$gated getName]
-      dict set gates [$inst getName] $inst
     }
   }
 }
-clock_tree_synthesis -clk_nets $tree_nets -max_skew $clock_max_skew
+set tree_options {}
+tool_hook cts_tree
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $tree_root -buf_list $tree_buffers {*}$tree_options
 
 # ---------------------------------------------------------------- SRAM clocks
-# Each SRAM takes its clock from the nearest leaf of the top's ungated tree,
-# so that it sees the edge that its registers see. Leaves behind an odd count
-# of inverters carry the wrong edge.
-set leaves {}
-set frontier [list [list [[dict get $taps top] findITerm Y] 0]]
+# Each SRAM gets a buffer of its own at its clk pin, fed from a node of the
+# top's ungated tree within sram_reach um. The node is picked so that the SRAM
+# takes the edge sram_lead ps before its registers do: the SRAM's 50 ps hold
+# time then costs fewer hold buffers on its inputs, and its outputs gain the
+# same time. Nodes behind an odd count of inverters carry the wrong edge.
+set nodes     {}
+set registers {}
+set frontier  [list [list [[dict get $taps top] findITerm Y] 0]]
 while {[llength $frontier]} {
   set frontier [lassign $frontier item]
   lassign $item driver inverted
-  set registers 0
+  if {!$inverted} {
+    lappend nodes $driver
+  }
   foreach iterm [[$driver getNet] getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -257,141 +226,80 @@ while {[llength $frontier]} {
       lappend frontier [list [$inst findITerm Y] [expr {!$inverted}]]
     } elseif {[string match BUF* $master]} {
       lappend frontier [list [$inst findITerm Y] $inverted]
-    } elseif {[regexp {^(SDF|DFF)} $master]} {
-      incr registers
+    } elseif {[regexp {^(SDF|DFF)} $master] && !$inverted} {
+      lappend registers [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     }
   }
-  if {$registers && !$inverted} {
-    lappend leaves $driver
-  }
 }
-foreach iterm $sram_pins {
-  set box [$iterm getBBox]
+estimate_parasitics -placement
+set sram_target [expr {[mean_late_arrival $registers] - $sram_lead}]
+
+# The buffer and its wire take their own time, which the first try guesses
+# and later tries measure.
+proc sram_feed {iterm buffer offset} {
+  set box  [$iterm getBBox]
   set best {}
-  foreach driver $leaves {
+  foreach driver $::nodes {
     set place [[$driver getInst] getBBox]
-    set distance [expr {abs([$place xMin] - [$box xMin]) + abs([$place yMin] - [$box yMin])}]
-    if {$best eq {} || $distance < $best_distance} {
+    set distance [expr {(abs([$place xMin] - [$box xMin]) + abs([$place yMin] - [$box yMin])) / double($::dbu)}]
+    if {$distance > $::sram_reach || [$driver getInst] eq $buffer} {
+      continue
+    }
+    set miss [expr {abs([late_arrival [get_pins [[$driver getInst] getName]/Y]] + $offset - $::sram_target)}]
+    if {$best eq {} || $miss < $best_miss} {
       set best $driver
-      set best_distance $distance
+      set best_miss $miss
     }
   }
-  $iterm connect [$best getNet]
-  puts "cts: [[$iterm getInst] getName] clocked from [[$best getInst] getName],\
-    [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+  if {$best eq {}} {
+    error "cts: no node of the top's tree within $::sram_reach um of [[$iterm getInst] getName]"
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [$best getNet]
+  return [get_pins [[$best getInst] getName]/Y]
 }
+
+set sram_cells {}
+foreach iterm $sram_pins {
+  set box    [$iterm getBBox]
+  set buffer [new_buffer $sram_clock_buffer clock_sram_[llength $sram_cells] \
+    [expr {[$box xMin] / double($dbu) - 1.0}] [expr {[$box yMin] / double($dbu)}]]
+  new_clock_net [$buffer getName] $buffer [list $iterm]
+  lappend sram_cells  [$buffer getName]
+  lappend trunk_cells [$buffer getName]
+  lappend trunk_nets  [$buffer getName]
+
+  set pin    [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set offset $sram_buffer_delay
+  for {set try 1} {$try <= 3} {incr try} {
+    set node [sram_feed $iterm $buffer $offset]
+    estimate_parasitics -placement
+    set offset [expr {[late_arrival $pin] - [late_arrival $node]}]
+  }
+  puts [format "cts: %s clocked at %.1f ps, its registers' mean less %.1f ps" [[$iterm getInst] getName] \
+    [late_arrival $pin] [expr {$sram_target + $sram_lead - [late_arrival $pin]}]]
+}
+detailed_placement
 
 # ---------------------------------------------------------------- balance
 # The registers behind each tap and each clock gate, and each partition's own
 # tree, should see the clock at the same late latency at the slow corner.
-# Branches that come early get pads in front of their tap, or of their clock
-# gate, until they are within half a pad of the latest.
-set branch_of {}
-dict for {group tap} $taps {
-  dict set branch_of [$tap getName] $group
-}
-proc branch_of_register {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set source {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set source [$iterm getInst]
-      }
-    }
-    if {$source eq {}} {
-      return {}
-    }
-    if {[dict exists $::gates [$source getName]]} {
-      return [$source getName]
-    }
-    if {[dict exists $::branch_of [$source getName]]} {
-      return [dict get $::branch_of [$source getName]]
-    }
-    set net [[$source findITerm A] getNet]
-  }
-  return {}
-}
-
-set branches {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {![[$inst getMaster] isBlock] && [set branch [branch_of_register $inst]] ne ""} {
-    dict lappend branches $branch $pin
-  }
-}
-
-proc latencies {} {
-  set found {}
-  dict for {branch pins} $::branches {
-    dict set found $branch [mean_late_arrival $pins]
-  }
-  foreach iterm $::partition_pins index $::partitions {
-    set pin [get_pins [[$iterm getInst] getName]/$::clock_port]
-    set own [interpolate $::insertion [get_property $pin slew_max_rise]]
-    dict set found partition$index [expr {[late_arrival $pin] + $own}]
-  }
-  return $found
-}
-
-proc pad_pin {branch} {
-  if {[dict exists $::gates $branch]} {
-    return $branch/CLK
-  }
-  return [[dict get $::taps $branch] getName]/A
-}
-
-set pad_cells {}
-proc add_pad {branch} {
-  set pin [pad_pin $branch]
-  set inst [[ord::get_db_block] findInst [file dirname $pin]]
-  lassign [$inst getLocation] x y
-  set pad [insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $pin] \
-    -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
-    -buffer_name clock_pad -net_name clock_pad]
-  lappend ::pad_cells $pad
-}
-
-set pad_delay 15.0
-estimate_parasitics -placement
-for {set round 1} {$round <= $balance_rounds} {incr round} {
-  set found  [latencies]
-  set target [tcl::mathfunc::max {*}[dict values $found]]
-  set added  {}
-  dict for {branch latency} $found {
-    set count [expr {round(($target - $latency) / $pad_delay)}]
-    if {$target - $latency > $balance_tolerance && $count > 0} {
-      for {set pad 0} {$pad < $count} {incr pad} {
-        add_pad $branch
-      }
-      dict set added $branch $count
-    }
-  }
-  set spread [expr {$target - [tcl::mathfunc::min {*}[dict values $found]]}]
-  puts "cts: balance round $round, latest [format %.1f $target] ps, spread [format %.1f $spread] ps"
-  if {![dict size $added]} {
-    break
-  }
-
-  # The pad delay is taken afresh from what this round's pads gained.
-  estimate_parasitics -placement
-  set after [latencies]
-  set gains {}
-  dict for {branch count} $added {
-    lappend gains [expr {([dict get $after $branch] - [dict get $found $branch]) / $count}]
-  }
-  set pad_delay [expr {max(2.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
-}
-dict for {branch latency} $found {
-  puts [format "cts: %-40s %7.1f ps" $branch $latency]
-}
-puts "cts: [llength $pad_cells] pads, [format %.1f $pad_delay] ps each"
-
-detailed_placement
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_nets]
-if {[llength $pad_cells]} {
-  set_dont_touch $pad_cells
+balance_clock $balance_rounds {estimate_parasitics -placement}
+detailed_placement
+
+# The repairs from here on keep the tree as it stands.
+lassign [clock_network] clock_cells clock_nets
+set_dont_touch [get_cells $clock_cells]
+set_dont_touch [get_nets $clock_nets]
+puts "cts: [llength $clock_cells] cells and [llength $clock_nets] nets in the clock network"
+
+# The trunk's long nets get double width and spacing.
+create_ndr -name $trunk_rule -width *2 -spacing *2
+foreach net [lsearch -all -inline $trunk_nets clock_trunk_*] {
+  assign_ndr -ndr $trunk_rule -net $net
 }
 
 # ---------------------------------------------------------------- repair
@@ -399,8 +307,12 @@ if {[llength $pad_cells]} {
 set clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold
+set_false_path -setup -to [get_ports $repair_exempt]
+repair_timing -setup -setup_margin $setup_margin
+unset_path_exceptions -setup -to [get_ports $repair_exempt]
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement -verbose
 global_connect
@@ -408,8 +320,9 @@ global_connect
 # ---------------------------------------------------------------- reports
 estimate_parasitics -placement
 report_clock_skew
-source flow/common/report.tcl
+report_clock_balance cts
 report_stage cts
+report_unconstrained cts
 
 write_db  $build_dir/cts.odb
 write_def $build_dir/cts.def

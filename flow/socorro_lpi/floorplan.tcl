@@ -26,6 +26,15 @@ proc instances_of {master pattern} {
   return [lmap name [lsort -dictionary [dict keys $found]] {dict get $found $name}]
 }
 
+proc band_cell {inst} {
+  foreach pattern $::band_cells {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
@@ -64,10 +73,12 @@ set part_top  [expr {$part_y + $part_height}]
 
 # ---------------------------------------------------------------------- die
 # The strip is as tall as the partitions with the band below and the port
-# buffer rows above them, or as the staging column if that is taller.
+# buffer rows above them, or as the staging column on its strip of band rows
+# if that is taller.
 set column_height   [expr {2 * $stage_height + $staging_gap}]
+set stage_y         [snap_up [expr {$column_clearance + $macro_halo}] $sram_grid_y]
 set core_top        [snap_up [expr {max($part_top + $partition_halo + $north_band_height,
-                                        $core_margin + $column_height + $macro_halo)}] $sram_grid_y]
+                                        $stage_y + $column_height + $macro_halo)}] $sram_grid_y]
 set core_east       [expr {$part_east + $partition_halo + $east_band_width}]
 set top_region_east [expr {$core_margin + $top_region_width}]
 set die_width       [expr {$core_east + $core_margin}]
@@ -80,7 +91,6 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # -------------------------------------------------------------------- SRAMs
 # The fakeram pins sit on the master's west edge, so R0 faces them west.
 set stage_x      [snap_down [expr {$top_region_east - $stage_width}] $sram_grid_x]
-set stage_y      [snap_down [expr {$core_margin + ($core_top - $core_margin - $column_height) / 2}] $sram_grid_y]
 set stage_y_high [snap_up [expr {$stage_y + $stage_height + $staging_gap}] $sram_grid_y]
 place_macro -macro_name [[lindex $stage_low 0] getName] -location [list $stage_x $stage_y] \
   -orientation $staging_orient -exact
@@ -121,6 +131,143 @@ foreach row [$block getRows] {
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x 0 -halo_width_y 0
 
+# ---------------------------------------------------------------- band stations
+# The registers between the top and each partition stand in two stations
+# along the band, at one and two thirds of the way from the top region to the
+# partition's pins, the nearer one holding the registers that meet those pins.
+# Stations are regions that, like the top region's fence, steer the global
+# placements of the scan and placement stages, so that the scan chains are
+# stitched through the stations where they will stand.
+
+# Partition pins and registers that an instance's D and QN reach through
+# buffers and inverters.
+proc neighbours {inst} {
+  set found {}
+  set frontier {}
+  foreach pin {D QN} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend frontier [list [$iterm getNet] 0]
+    }
+  }
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier item]
+    lassign $item net depth
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {$other eq $inst} {
+        continue
+      }
+      set master [$other getMaster]
+      set pin    [[$iterm getMTerm] getName]
+      if {[$master getName] eq $::partition_master} {
+        lappend found [list partition $iterm]
+      } elseif {[regexp {^(BUF|INV)} [$master getName]] && $depth < 6} {
+        set next [$other findITerm [expr {[$iterm isOutputSignal] ? "A" : "Y"}]]
+        lappend frontier [list [$next getNet] [expr {$depth + 1}]]
+      } elseif {$pin in {D QN}} {
+        lappend found [list register $other]
+      }
+    }
+  }
+  return $found
+}
+
+# Buffers and inverters in front of a register's D, and those behind its QN
+# that lead to partition pins alone, stand in the register's station.
+proc companions {inst} {
+  set found {}
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend found $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$other getMaster] getName]]} {
+      continue
+    }
+    set alone 1
+    foreach load [[[$other findITerm Y] getNet] getITerms] {
+      if {[$load getInst] ne $other && [[[$load getInst] getMaster] getName] ne $::partition_master} {
+        set alone 0
+      }
+    }
+    if {$alone} {
+      lappend found $other
+    }
+  }
+  return $found
+}
+
+set stations {}
+set near_of  {}
+set pins_of  {}
+foreach inst [$block getInsts] {
+  if {![band_cell $inst]} {
+    continue
+  }
+  foreach item [neighbours $inst] {
+    lassign $item kind object
+    if {$kind eq "partition"} {
+      set partition [[$object getInst] getName]
+      dict set near_of [$inst getName] $partition
+      dict lappend stations [list $partition near] $inst
+      dict lappend pins_of $partition [expr {([[$object getBBox] xMin] + [[$object getBBox] xMax]) / 2}]
+      break
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![band_cell $inst] || [dict exists $near_of [$inst getName]]} {
+    continue
+  }
+  foreach item [neighbours $inst] {
+    lassign $item kind object
+    if {$kind eq "register" && [dict exists $near_of [$object getName]]} {
+      dict lappend stations [list [dict get $near_of [$object getName]] far] $inst
+      break
+    }
+  }
+}
+
+set west_end [expr {round(($core_margin + $top_region_width) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set band_top [expr {[[$inst getBBox] yMin] - round($partition_halo * $dbu)}]
+  }
+}
+dict for {key members} $stations {
+  lassign $key partition stage
+  set pins   [dict get $pins_of $partition]
+  set pin_x  [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+  set share  [expr {$stage eq "near" ? 2.0 / 3 : 1.0 / 3}]
+  set centre [expr {round($west_end + $share * ($pin_x - $west_end))}]
+  set half   [expr {round($station_width * $dbu / 2)}]
+  set region [odb::dbRegion_create $block $station_prefix${partition}_$stage]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {$centre - $half}] [expr {round($core_margin * $dbu)}] [expr {$centre + $half}] $band_top
+  set group [odb::dbGroup_create $region $station_prefix${partition}_$stage]
+  set cells 0
+  foreach inst $members {
+    foreach member [concat [list $inst] [companions $inst]] {
+      $group addInst $member
+      incr cells
+    }
+  }
+  puts "floorplan: station $partition $stage at x [format %.1f [expr {$centre / double($dbu)}]],\
+    [llength $members] registers, $cells cells"
+}
+
 # ---------------------------------------------------------------- top region fence
 # The fence steers the global placements of the scan and placement stages;
 # placement removes it before repair.
@@ -131,16 +278,7 @@ odb::dbBox_create $region [expr {round($core_margin * $dbu)}] [expr {round($core
 set group [odb::dbGroup_create $region $fence_group]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
-    continue
-  }
-  set free 0
-  foreach pattern $band_cells {
-    if {[string match $pattern [$inst getName]]} {
-      set free 1
-    }
-  }
-  if {!$free} {
+  if {![$master isBlock] && [$master getType] eq "CORE" && [$inst getGroup] eq "NULL"} {
     $group addInst $inst
   }
 }

@@ -72,6 +72,9 @@ pdngen
 set_layer_rc -layer M8 -resistance $resistance_m8
 set_layer_rc -layer M9 -resistance $resistance_m9
 
+source flow/socorro_lpi/figures.tcl
+report_supply pdn
+
 # ------------------------------------------------------------------- output
 write_db  $build_dir/pdn.odb
 write_def $build_dir/pdn.def
