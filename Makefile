@@ -1,0 +1,62 @@
+# ============================================================================
+# Makefile : build, test, layout and sign-off of Socorro-LPI
+# ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/socorro_lpi.mk
+include model/murphi/model.mk
+include scripts/checks.mk
+include scripts/ci.mk
+
+LEVELS := lpi_part socorro_lpi
+
+# ---------------------------------------------------------------- help
+.PHONY: help
+help:
+	@echo "make test       what CI runs: model tests, bench and mutants, both levels to detailed routing,"
+	@echo "                flow and floorplan checks, early sign-off and equivalence"
+	@echo "make model      Murphi models of the replay rules and slot life cycle (outside CI)"
+	@echo "make layout     both levels to GDS"
+	@echo "make views      hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make signoff    both levels from a clean build to GDS, sign-off and the project's own checks"
+
+# ---------------------------------------------------------------- reference model
+.PHONY: model-tests
+model-tests:
+	python3 -m pytest -q tests
+
+# ---------------------------------------------------------------- bench
+.PHONY: bench mutants coverage
+bench:
+	signoff run signoff/lpi_part.toml --only lock,design,bench --out build/checks/lpi_part_bench
+	signoff run signoff/socorro_lpi.toml --only lock,design,bench --out build/checks/socorro_lpi_bench
+
+mutants:
+	signoff run signoff/socorro_lpi.toml --only mutants --out build/checks/socorro_lpi_mutants
+
+coverage:
+	signoff run signoff/socorro_lpi.toml --only coverage --out build/checks/socorro_lpi_coverage
+
+# ---------------------------------------------------------------- layout
+# CI takes both levels through detailed routing; a full build goes on to GDS.
+.PHONY: route layout
+route: build/lpi_part/route.def build/socorro_lpi/route.def
+
+layout: lpi_part-layout socorro_lpi-layout
+
+# ---------------------------------------------------------------- CI
+.PHONY: test flow-checks early equiv
+flow-checks: flow-check-lpi_part flow-check-socorro_lpi check-floorplan
+
+early: early-lpi_part early-socorro_lpi
+
+equiv: equiv-lpi_part equiv-socorro_lpi
+
+test: model-tests bench mutants
+	$(MAKE) route
+	$(MAKE) flow-checks early equiv
