@@ -917,7 +917,7 @@ are as at the top.
 The host-bus and core budgets were first 410/340 and 245/245 ps. The top's
 first routed layout gave the top only 10 to 80 ps on those paths, which its
 port buffers and the 5% derate over about 480 ps of clock latency exceeded by
-3 to 10 ps (runs record 4), so the partition takes 35 to 40 ps less.
+3 to 10 ps (run 004), so the partition takes 35 to 40 ps less.
 
 
 17. Metal and power

@@ -1,0 +1,18 @@
+====
+Runs
+====
+
+Each row is one layout run that decided something. Slack is at the slow
+corner for setup and the fast corner for hold, in ps, from the flow's own
+timing unless the row says sign-off. Area is standard-cell area over the core
+less the SRAMs (the plan's utilization). A record of each run is beside this
+file.
+
+====  ============  ===========  =========  ========  ========  ========  =====  ===========  ================================
+Run   Level         Stage        WNS        TNS       Hold      Overflow  DRC    Utilization  Decided
+====  ============  ===========  =========  ========  ========  ========  =====  ===========  ================================
+001   both          synthesis    n/a        n/a       n/a       n/a       n/a    n/a          ``LAG_DEPTH`` 5; partition below plan
+002   lpi_part      place        -27.3      -44.6     n/a       n/a       n/a    56.2%        LVT port buffers, outline growth
+003   lpi_part      route        +2.3       0         +6.07     0         0      about 56%    scan links by leaf, SRAM clock
+004   socorro_lpi   route        -761       -10,431   +5.0      0         0      19.5% (top)  wider band, chain order, budgets
+====  ============  ===========  =========  ========  ========  ========  =====  ===========  ================================
