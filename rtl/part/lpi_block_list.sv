@@ -90,15 +90,26 @@ module lpi_block_list
     end
   end
 
+  // Each slot field is written under a constant index. A part select with
+  // a variable base on the left simulates as zero in the netlist written
+  // back by the synthesis reader.
   always_ff @(posedge clk) begin
     if (bc_valid && bc_last) begin
-      block_last_word[bc_slot*WORD_W +: WORD_W] <= bc_word;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (bc_slot == SLOT_W'(s)) begin
+          block_last_word[s*WORD_W +: WORD_W] <= bc_word;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (bc_valid && bc_first) begin
-      block_version[bc_slot*VERSION_W +: VERSION_W] <= bc_version;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (bc_slot == SLOT_W'(s)) begin
+          block_version[s*VERSION_W +: VERSION_W] <= bc_version;
+        end
+      end
     end
   end
 

@@ -30,7 +30,11 @@ module lpi_slot_tracker
     if (reset) begin
       slot_version <= '0;
     end else if (bc_valid && bc_last) begin
-      slot_version[bc_slot*VERSION_W +: VERSION_W] <= bc_version;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (bc_slot == SLOT_W'(s)) begin
+          slot_version[s*VERSION_W +: VERSION_W] <= bc_version;
+        end
+      end
     end
   end
 
