@@ -10,4 +10,4 @@ EQUIV_THREADS := 4
 SYNTH := gatesyn tools/synth.tcl -threads $(SYNTH_THREADS)
 PNR   := laypnr -no_splash -threads $(PNR_THREADS) -exit
 SIM   := poppy sim --threads $(SIM_THREADS)
-EQUIV := eqcheck --threads $(EQUIV_THREADS) --config
+EQUIV := eqcheck --config
