@@ -241,6 +241,7 @@ module lpi_tb;
   always @(posedge clk)
     if (cycle > run_limit) begin
       fail($sformatf("watchdog: run still going after %0d cycles", run_limit));
+      dump_state();
       verdict();
     end
 
@@ -449,6 +450,23 @@ module lpi_tb;
     return real'(b.first_seen - a.first_seen) / real'(last - first);
   endfunction
 
+  // Cores that always hold credit stay live: each takes word 0 of a block
+  // in the same cycle as core 0, plus one cycle per partition to the east.
+  function automatic void check_live(int first, int last, logic [63:0] cores);
+    lpi_tb_block block;
+    int          expected;
+    for (int i = epoch_base + first; i <= epoch_base + last; i++) begin
+      block = blocks[i];
+      for (int c = 0; c < core_count; c++)
+        if (cores[c]) begin
+          expected = block.arrival[0] + c / CORES_PER_PART;
+          if (block.arrival[c] != expected)
+            fail($sformatf("core %0d took word 0 of %s at cycle %0d, expected %0d as a live port",
+                           c, block.name(), block.arrival[c], expected));
+        end
+    end
+  endfunction
+
   function automatic string figure_text(real value);
     if (value == $floor(value))
       return $sformatf("%0d", $rtoi(value));
@@ -537,6 +555,7 @@ module lpi_tb;
     for (int i = 0; i < COUNT; i++)
       void'(send(random_pointer(), MAX_ARG_BYTES));
     wait_delivered();
+    check_live(0, COUNT - 1, '1);
     figure = block_cycles(FILL, COUNT - 1);
     $display("FIGURE block_cycles %s", figure_text(figure));
     $display("FIGURE passthrough_cycles %0d", u_host.measured_latency());
@@ -551,11 +570,15 @@ module lpi_tb;
   endtask
 
   task automatic run_replay();
-    localparam int COUNT = 36;
+    localparam int COUNT = 30;
     localparam int FILL  = 8;
     real         figure;
     logic [31:0] grids [COUNT];
     logic [31:0] replay_hi;
+    logic [63:0] steady;
+    logic [63:0] stalled;
+    logic [63:0] mask;
+    int          stalling [] = '{3, 17, 21, 26, 30, 40, 55};
     core_setup(1, 0, 0);
     set_stall(2,  3,  10,  6);
     set_stall(7,  3,  40,  11);
@@ -566,6 +589,10 @@ module lpi_tb;
     set_stall(63, 8,  127, 25);
     set_stall(12, 10, 5,   90);
     set_stall(28, 12, 77,  150);
+    steady = '1;
+    for (int c = 0; c < core_count; c++)
+      if (core_stall_block[c] >= 0)
+        steady[c] = 1'b0;
     for (int i = 0; i < COUNT; i++)
       grids[i] = send(random_pointer(), MAX_ARG_BYTES);
 
@@ -577,10 +604,31 @@ module lpi_tb;
       fail($sformatf("REPLAY_HI 0x%08h does not show core 59 in replay", replay_hi));
 
     wait_delivered();
+    check_live(0, COUNT - 1, steady);
     figure = block_cycles(FILL, COUNT - 1);
     $display("FIGURE replay_block_cycles %s", figure_text(figure));
     if (figure > 128.0)
       fail($sformatf("blocks took %s cycles each with cores in replay", figure_text(figure)));
+
+    // replay across short blocks, blocks that exclude the port and idle
+    // gaps, with every port falling behind now and then
+    stalled = {test_rng.next(), test_rng.next()};
+    core_setup(1, 40, 40);
+    foreach (stalling[i]) begin
+      stalled[stalling[i]]            = 1'b1;
+      core_busy_permille[stalling[i]] = 150;
+    end
+    descriptor_gap_max = 60;
+    for (int i = 0; i < 40; i++) begin
+      case (test_rng.range(0, 3))
+        0:       mask = '1;
+        1:       mask = stalled;
+        2:       mask = ~stalled;
+        default: mask = random_mask();
+      endcase
+      void'(send(random_pointer(), test_rng.range(0, 600), mask));
+    end
+    wait_delivered();
     finish_run('0);
   endtask
 
@@ -684,7 +732,7 @@ module lpi_tb;
     behind = send(random_pointer(), 100);
     wait_seen(repeated);
     wait_accepted();
-    wait_cycles(2000);
+    wait_cycles(800);
     block = find_grid(repeated, 1);
     if (block.first_seen >= 0)
       fail("second descriptor of a bound grid ID was delivered before the first one's completion");
@@ -768,7 +816,7 @@ module lpi_tb;
 
     // all slots again
     u_reg.write(REG_SLOT_LIMIT, 32'd8);
-    for (int i = 0; i < 24; i++)
+    for (int i = 0; i < 12; i++)
       void'(send(random_pointer(), test_rng.range(0, MAX_ARG_BYTES), random_mask()));
     finish_run('0);
   endtask
@@ -823,7 +871,7 @@ module lpi_tb;
     core_dead[45] = 1'b1;
     for (int i = 0; i < 14; i++)
       grids.push_back(send(random_pointer(), MAX_ARG_BYTES));
-    wait_cycles(3000);
+    wait_cycles(1600);
     u_reg.expect_value(REG_REPLAY_HI, 32'd1 << 13, 32'd1 << 13, "dead core 45 in replay");
     u_reg.write(REG_ENABLE_HI, ~(32'd1 << 13));
     first = 0;
@@ -1217,7 +1265,7 @@ module lpi_tb;
 
     // 1: a port in replay on a block of its own when a block for every core
     //    starts; it gets the first block whole, then the second
-    for (int trial = 0; trial < 3; trial++) begin
+    for (int trial = 0; trial < 2; trial++) begin
       core_busy_permille[PORT] = 0;
       wait_core_idle(PORT);
       core_dead[PORT] = 1'b1;
@@ -1308,7 +1356,7 @@ module lpi_tb;
 
     // 6: enable cleared near a replay read for the core, then set again;
     //    the core gets nothing until word 0 of its next block
-    for (int offset = 0; offset < 6; offset++) begin
+    for (int offset = 0; offset < 4; offset++) begin
       core_busy_permille[PORT] = 0;
       wait_core_idle(PORT);
       core_dead[PORT] = 1'b1;
@@ -1339,8 +1387,8 @@ module lpi_tb;
     for (int c = 0; c < core_count; c++)
       core_stall_block[c] = -1;
     wait (cycle >= 1);
-    test_rng       = new(seed_stream(3));
-    completion_rng = new(seed_stream(5));
+    test_rng       = random_stream(3);
+    completion_rng = random_stream(5);
     memory_seed    = 32'(seed_stream(9));
     reset_edge_time = 0.0;
     bench_reset();

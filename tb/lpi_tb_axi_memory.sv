@@ -69,7 +69,7 @@ module lpi_tb_axi_memory
     logic [31:0] spare;
     if (!rst_n) begin
       if (!seeded) begin
-        rng    = new(seed_stream(7));
+        rng    = random_stream(7);
         seeded = 1'b1;
       end
       pending.delete();

@@ -30,6 +30,7 @@ class lpi_tb_block;
   logic [3:0]    version;
   int            accept_cycle;
   int            first_seen;
+  int            arrival [NUM_CORES];
   logic [63:0]   done_mask;
   logic [63:0]   skip_mask;
   bit            completion_queued;

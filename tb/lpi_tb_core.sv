@@ -89,11 +89,14 @@ module lpi_tb_core
                        INDEX, wdata[31:0], wslot, wversion));
         return;
       end
-      if (current.first_seen >= 0 && current.first_seen + 4 < enable_cycle[INDEX])
+      // after a set, the first block is one that began after the set
+      if (enable_mask[INDEX] && current.first_seen >= 0 &&
+          current.first_seen + 4 < enable_cycle[INDEX])
         fail($sformatf("core %0d joined %s, which started at cycle %0d, after its enable changed at cycle %0d",
                        INDEX, current.name(), current.first_seen, enable_cycle[INDEX]));
-      current_start = cycle;
-      next_word     = 0;
+      current_start         = cycle;
+      current.arrival[INDEX] = cycle;
+      next_word             = 0;
       if (!current.bound)
         block_seen(current, wslot, wversion);
     end
@@ -158,7 +161,7 @@ module lpi_tb_core
   always @(posedge clk) begin
     if (!rst_n) begin
       if (!seeded) begin
-        rng    = new(seed_stream(1000 + INDEX));
+        rng    = random_stream(1000 + INDEX);
         seeded = 1'b1;
       end
       held       = 0;

@@ -30,7 +30,7 @@ module lpi_tb_desc_source
   always @(posedge clk) begin
     logic [255:0] value;
     if (!seeded) begin
-      rng    = new(seed_stream(11));
+      rng    = random_stream(11);
       seeded = 1'b1;
     end
 

@@ -51,7 +51,7 @@ module lpi_tb_host_bus
     int               hits;
     int               latency;
     if (!seeded) begin
-      rng    = new(seed_stream(23));
+      rng    = random_stream(23);
       seeded = 1'b1;
     end
 

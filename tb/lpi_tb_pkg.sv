@@ -47,6 +47,16 @@ package lpi_tb_pkg;
 
   `include "lpi_tb_random.svh"
 
+  // The seed goes through a variable because the simulator passes 0 when a
+  // function result is handed to a constructor directly.
+  function automatic lpi_tb_random random_stream(int stream);
+    logic [63:0]  start;
+    lpi_tb_random generator;
+    start     = seed_stream(stream);
+    generator = new(start);
+    return generator;
+  endfunction
+
   // ---------------------------------------------------------------- memory image
   logic [31:0]   memory_seed = 32'h5eed_0001;
 
@@ -376,8 +386,7 @@ package lpi_tb_pkg;
     count = 0;
     for (int i = epoch_base; i < blocks.size(); i++)
       for (int c = 0; c < core_count; c++)
-        if (blocks[i].mask[c] && enable_mask[c] && !blocks[i].done_mask[c] &&
-            (blocks[i].first_seen < 0 || required(c, blocks[i]))) begin
+        if (required(c, blocks[i]) && !blocks[i].done_mask[c]) begin
           count++;
           if (report && count <= 8)
             fail($sformatf("core %0d never received all of %s (last block %0d word %0d)",

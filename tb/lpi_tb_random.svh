@@ -8,8 +8,10 @@
 class lpi_tb_random;
   logic [63:0] state;
 
-  function new(logic [63:0] seed);
-    state = (seed == 0) ? 64'h1 : seed;
+  function new(logic [63:0] start);
+    state = start;
+    if (state == 64'd0)
+      state = 64'd1;
   endfunction
 
   function logic [31:0] next();
