@@ -67,3 +67,13 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops, lockup latches and chains are added by the layout flow"
+
+# ---------------------------------------------------------------- faults
+# Each patch damages one SRAM model's read data; the bench must catch it.
+[[fault]]
+patch = "tests/cases/bench_mirror_read_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_staging_read_bit.patch"
+fails = "bench"
