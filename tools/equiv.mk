@@ -4,7 +4,7 @@
 
 EQUIV_PREPARE := python3 tools/equiv.py
 EQUIV_COMMAND := eqcheck --config
-EQUIV_BUDGET  := 1800
+EQUIV_BUDGET  := 900
 
 # ---------------------------------------------------------------- levels
 # Scan is compared in functional mode: scan_en and scan_mode are held low,

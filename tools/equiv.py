@@ -37,9 +37,8 @@ class EquivError(Exception):
 def run(command, log, cwd=None, environment=None):
     shown = [str(word) for word in command if not str(word).endswith(".lib") and word != "--lib"]
     libraries = sum(1 for word in command if word == "--lib")
-    if libraries:
-        shown.insert(1, f"[{libraries} libraries]")
-    print("equiv: " + " ".join(shlex.quote(word) for word in shown), flush=True)
+    print("equiv: " + " ".join(shlex.quote(word) for word in shown)
+          + (f" (and {libraries} libraries)" if libraries else ""), flush=True)
     with open(log, "w") as stream:
         result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, cwd=cwd, env=environment)
     return result.returncode
@@ -184,8 +183,6 @@ def main():
     parser.add_argument("--bypass-cell", action="append", default=[],
                         help="latch instances whose loads take their D net in the layout; repeat")
     parser.add_argument("--clock", action="append", default=[], help="clock input; repeat")
-    parser.add_argument("--reset", help="reset input and its active value, NAME=0|1, for the RTL proof")
-    parser.add_argument("--reset-cycles", type=int, default=16, help="clock cycles for which the reset is held")
     parser.add_argument("--budget", type=int, default=1800, help="wall time of each proof in seconds")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--command", default="eqcheck --config", help="equivalence command, the job file follows")
@@ -299,11 +296,6 @@ def main():
         ]
         if arguments.hints:
             job.append("hints: ['in/stages']")
-        if arguments.reset:
-            name, _, value = arguments.reset.partition("=")
-            if value not in ("0", "1"):
-                raise EquivError(f"--reset {arguments.reset}: the value must be 0 or 1")
-            job += [f"reset: {{{name}: {value}}}", f"reset_cycles: {arguments.reset_cycles}"]
         failed = []
         if prove("rtl", job, out, arguments.command) != 0:
             failed.append("rtl")
