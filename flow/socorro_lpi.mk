@@ -53,7 +53,9 @@ socorro_lpi-layout: build/socorro_lpi/final.gds build/socorro_lpi/final.png
 FLOORPLAN_CHECK := python3 scripts/check_floorplan.py
 FLOORPLAN_LEFS  := --lef '$(PLATFORM_DIR)/lef/*.lef'
 
-build/lpi_part/floorplan_check.txt: build/lpi_part/place.def flow/lpi_part/config.tcl scripts/check_floorplan.py
+# The partition's utilization target holds for its finished layout, which the
+# clock tree and hold buffers take some two points above its placement.
+build/lpi_part/floorplan_check.txt: build/lpi_part/final.def flow/lpi_part/config.tcl scripts/check_floorplan.py
 	$(FLOORPLAN_CHECK) lpi_part $< --settings flow/lpi_part/config.tcl $(FLOORPLAN_LEFS) > $@.new \
 	  || { cat $@.new; exit 1; }
 	@mv $@.new $@

@@ -57,7 +57,7 @@ TURNS = {
     "MXR90": lambda x, y: (y, x), "MYR90": lambda x, y: (-y, -x),
 }
 
-REPEATERS = re.compile(r"^(BUF|INV|HB|DLL|DHL)")
+REPEATERS = re.compile(r"^(BUF|INV|CKINV|HB|DLL|DHL)")
 
 CHECKS = ["pin_sides", "layers", "floorplan", "scan_chains"]
 
@@ -625,6 +625,14 @@ def check_top(design, macros, settings, report):
         if not re.match(r"(core_|pass_in_|pass_out_)", name):
             continue
         ends = [end for end in design.nets.get(design.net_of.get(("PIN", name)), []) if end[0] != "PIN"]
+        # Every switching port has a buffer of its own, and repairs may add
+        # buffers or inverters between the port and the partition pin.
+        passed = set()
+        while len(ends) == 1 and re.match(r"(BUF|INV|CKINV|HB)", design.components[ends[0][0]]["master"]):
+            buffer, entered = ends[0]
+            passed.add(buffer)
+            other = design.net_of.get((buffer, "Y" if entered == "A" else "A"))
+            ends = [end for end in design.nets.get(other, []) if end[0] != "PIN" and end[0] not in passed]
         if len(ends) != 1 or design.components[ends[0][0]]["master"] != partition_master:
             misaligned.append(f"{name} does not lead straight to a partition pin")
             continue

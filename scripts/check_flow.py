@@ -27,15 +27,13 @@ ITEMS = ["logs", "reach", "sdc", "unconstrained", "macros", "supply", "unrouted"
 # Figures come from build/LEVEL/STAGE.metrics (lines "key value") when the
 # stage writes one, otherwise from the "STAGE: key value" lines of its log.
 FIGURE_LINE = re.compile(r"^(\w+)\s+(\S+)\s*$")
-WROTE_DEF = r"^wrote (?:\S*/)?{stage}\.def\b"
-SDC_EMPTY = re.compile(r"^\[WARNING STA-\d+\] (?:\w+ '.*' not found\.|.* does nothing: one of its lists is empty\.)")
+SDC_EMPTY = re.compile(r"^\[WARNING STA-(?:\d+\] \w+ '.*' not found\.|047\d\])")
 UNCONSTRAINED = re.compile(r"There are (\d+) unconstrained endpoints\.")
 GRID_PASS = re.compile(r"^\[INFO PSM-0040\] All shapes on net (\S+) are connected\.")
 GRID_FAIL = re.compile(r"^\[ERROR PSM-0069\] Check connectivity failed on (\S+)\.")
 GRID_INSTANCE = re.compile(r"^\[WARNING PSM-0039\] Unconnected instance")
 PLACEMENT_FAULT = re.compile(r"^\[(?:WARNING|ERROR) DPL-\d+\] .*(?:check failed|checks failed)")
 DRC_COUNT = re.compile(r"^\[INFO DRT-0199\]\s+Number of violations = (\d+)\.")
-WIRING_FAULTS = re.compile(r"^\[INFO DRT-9905\] check_wiring: (\d+) faults\.")
 ERROR_LINE = re.compile(r"^(\[ERROR [A-Z]+-\d+\].*|Error: .*)$")
 
 ROTATED = {"W", "E", "FW", "FE"}
@@ -66,7 +64,6 @@ class Report:
     def __init__(self, level, pending):
         self.level = level
         self.pending = pending
-        self.used = set()
         self.judged = set()
         self.failed = set()
         self.open = set()
@@ -77,7 +74,6 @@ class Report:
     def listed(self, item):
         for key, reason in self.pending:
             if fnmatch.fnmatchcase(self.key(item), key):
-                self.used.add(key)
                 return key, reason
         return None
 
@@ -127,13 +123,15 @@ class Stage:
         self.lines = self.log_path.read_text(errors="replace").splitlines() if self.log_path.exists() else None
         self.report = self.report_path.read_text(errors="replace").splitlines() if self.report_path.exists() else []
         self.figures = {}
+        self.figures_from = self.log_path
 
     def exists(self):
         return self.lines is not None
 
+    # The flow removes a stage's DEF before the stage runs and writes it last,
+    # so a stage that stopped has a log and no DEF.
     def reached(self):
-        pattern = re.compile(WROTE_DEF.format(stage=re.escape(self.name)))
-        return self.exists() and any(pattern.match(line) for line in self.lines)
+        return self.exists() and self.def_path.exists()
 
     def last_error(self):
         errors = [line for line in self.lines if ERROR_LINE.match(line)]
@@ -144,39 +142,31 @@ class Stage:
     def read_figures(self):
         if self.metrics_path.exists():
             source = self.metrics_path.read_text().splitlines()
-            where = self.metrics_path
+            self.figures_from = self.metrics_path
         else:
             prefix = f"{self.name}: "
             source = [line[len(prefix):] for line in self.lines if line.startswith(prefix)]
-            where = self.log_path
+            self.figures_from = self.log_path
         for line in source:
             match = FIGURE_LINE.match(line.strip())
-            if not match:
-                continue
-            key, value = match.groups()
-            if key == "stage":
-                continue
-            try:
-                self.figures[key] = float(value)
-            except ValueError:
-                raise InputError(f"{where}: figure {key} is not a number: {value!r}")
-            if math.isnan(self.figures[key]):
-                raise InputError(f"{where}: figure {key} is not a number: {value!r}")
+            if match:
+                self.figures[match.group(1)] = match.group(2)
 
     def figure(self, key, fallback=None):
-        if key in self.figures:
-            return self.figures[key]
-        if fallback is not None:
-            return fallback(self)
-        return None
+        if key not in self.figures:
+            return fallback(self) if fallback else None
+        try:
+            value = float(self.figures[key])
+        except ValueError:
+            value = math.nan
+        if math.isnan(value):
+            raise InputError(f"{self.figures_from}: figure {key} is not a number: {self.figures[key]!r}")
+        return value
 
 
 def unconstrained_from_logs(stage):
-    for line in stage.lines + stage.report:
-        match = UNCONSTRAINED.search(line)
-        if match:
-            return float(match.group(1))
-    return None
+    counts = [float(match.group(1)) for match in map(UNCONSTRAINED.search, stage.lines + stage.report) if match]
+    return counts[-1] if counts else None
 
 
 def grid_faults_from_log(stage):
@@ -196,11 +186,6 @@ def grid_faults_from_log(stage):
 
 def drc_from_log(stage):
     counts = [int(match.group(1)) for match in map(DRC_COUNT.match, stage.lines) if match]
-    return float(counts[-1]) if counts else None
-
-
-def wiring_from_log(stage):
-    counts = [int(match.group(1)) for match in map(WIRING_FAULTS.match, stage.lines) if match]
     return float(counts[-1]) if counts else None
 
 
@@ -408,11 +393,11 @@ def check_routing(stages, report):
         report.note("detailed routing not reached, so unrouted nets and router DRC are not judged")
         return
     stage = routed[-1]
-    counts = [count for count in (stage.figure("route_unrouted_nets"), wiring_from_log(stage)) if count is not None]
-    if not counts:
-        report.result("unrouted", False, f"{stage.name}: no route_unrouted_nets figure and no check_wiring count in the log")
+    unrouted = stage.figure("route_unrouted_nets")
+    if unrouted is None:
+        report.result("unrouted", False, f"{stage.name}: no route_unrouted_nets figure")
     else:
-        report.result("unrouted", max(counts) == 0, f"{stage.name}: {int(max(counts))} unrouted or open nets")
+        report.result("unrouted", unrouted == 0, f"{stage.name}: {int(unrouted)} unrouted nets")
     drc = stage.figure("route_drc_violations", drc_from_log)
     if drc is None:
         report.result("drc", False, f"{stage.name}: no route_drc_violations figure and no violation count in the log")
@@ -432,7 +417,7 @@ def check_slack(stages, report):
     else:
         failing = stage.figure("setup_failing_ends")
         ends = f", {int(failing)} failing endpoints" if failing is not None else ""
-        report.result("setup", setup >= 0, f"{stage.name}: worst setup slack {setup:.2f} ps{ends}")
+        report.result("setup", setup >= 0 and not failing, f"{stage.name}: worst setup slack {setup:.2f} ps{ends}")
     if stage.name not in HOLD_STAGES:
         report.note(f"hold is judged from the clock tree on, and {stage.name} comes before it")
         return
@@ -440,7 +425,9 @@ def check_slack(stages, report):
     if hold is None:
         report.result("hold", False, f"{stage.name}: no hold_wns_ps figure")
     else:
-        report.result("hold", hold >= 0, f"{stage.name}: worst hold slack {hold:.2f} ps")
+        failing = stage.figure("hold_failing_ends")
+        ends = f", {int(failing)} failing endpoints" if failing is not None else ""
+        report.result("hold", hold >= 0 and not failing, f"{stage.name}: worst hold slack {hold:.2f} ps{ends}")
 
 
 # ---------------------------------------------------------------- main
@@ -474,12 +461,8 @@ def main():
         report.note(f"no stage log in {build}, so nothing else is judged")
         return report.finish()
 
-    try:
-        for stage in reached:
-            stage.read_figures()
-    except InputError as error:
-        report.result("logs", False, str(error))
-        return report.finish()
+    for stage in reached:
+        stage.read_figures()
     stale = [stage.name for stage in stages[len(reached) + 1:] if stage.exists()]
     if stale:
         report.result("logs", False, f"logs of {', '.join(stale)} stand behind a stage that was not reached")

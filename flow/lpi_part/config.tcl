@@ -78,14 +78,15 @@ set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set place_density    0.65
 
 # Port buffers in LVT: the buses cross the partition in one cycle and need
-# their speed, while the SLVT share is kept for the logic.
-set port_buffer      BUFx3_ASAP7_75t_L
+# their speed, while the SLVT share is kept for the logic. They drive the long
+# wires behind the host-bus and broadcast pins and keep this size to the end.
+set port_buffer      BUFx4_ASAP7_75t_L
 
 # ---------------------------------------------------------------- clock tree
 # LVT buffers keep the insertion delay, and with it the spread between
 # corners, short without spending the SLVT share. The skew limit keeps the
-# port registers within the 30 ps of the mean clock arrival that sign-off
-# allows them.
+# port registers within the 33 ps (5 percent of the period) of the mean clock
+# arrival that sign-off allows them.
 set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root       BUFx16f_ASAP7_75t_L
 set clock_skew_limit 25.0
@@ -95,16 +96,17 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 # ---------------------------------------------------------------- timing repair
 # The hold margin covers the 4 to 6 ps that flat timing across the levels
 # reads worse than the partition alone.
-set setup_margin     5.0
+set setup_margin     10.0
 set hold_margin      7.0
 
-# Extracted wires read hold about 6 ps lower than the global-route estimate,
-# so repair before detailed routing keeps more in hand.
-set route_hold_margin 12.0
+# Hold buffers on the host-bus inputs cost their setup twice over, so repair
+# before detailed routing keeps no more in hand than at the clock tree.
+set route_hold_margin 7.0
 
-# On extracted wires the margins shrink to what the sign-off targets need,
-# since each repair after detailed routing moves wires that have met.
-set routed_setup_margin 2.0
+# On extracted wires the margins are what the sign-off targets need. Sign-off's
+# extraction reads the long port wires up to 8 ps slower than the router's,
+# and its hold about 1 ps better.
+set routed_setup_margin 10.0
 set routed_hold_margin  6.0
 
 # ---------------------------------------------------------------- finish

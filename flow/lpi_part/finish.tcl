@@ -5,7 +5,6 @@
 source flow/lpi_part/config.tcl
 source flow/common/read.tcl
 source flow/common/rc.tcl
-source flow/common/hooks.tcl
 source flow/common/report.tcl
 
 read_db $build_dir/route.odb
@@ -39,7 +38,6 @@ set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 
 set antenna_violations [check_antennas -report_file $build_dir/finish_antennas.rpt]
-tool_hook finish_checks
 
 puts "finish: unrouted_nets           [llength $unrouted]"
 puts "finish: router_violations       $drc_count"
@@ -51,7 +49,9 @@ write_db      $build_dir/finish.odb
 write_def     $build_dir/finish.def
 write_db      $build_dir/final.odb
 write_def     $build_dir/final.def
-write_verilog $build_dir/final.v
+
+# The netlist leaves out the fillers and taps, which have no function.
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/final.v
 
 # ---------------------------------------------------------------- extracted timing
 read_extracted $build_dir/final.spef

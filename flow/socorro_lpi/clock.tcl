@@ -225,7 +225,8 @@ proc latencies {} {
   }
   dict for {branch pin} $::partition_pin {
     set own [interpolate $::insertion [get_property $pin slew_max_rise]]
-    dict set found $branch [expr {[late_arrival $pin] + $own - $::partition_lag}]
+    set lag [lindex $::partition_lag [string range $branch [string length partition] end]]
+    dict set found $branch [expr {[late_arrival $pin] + $own - $lag}]
   }
   return $found
 }

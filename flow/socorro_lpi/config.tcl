@@ -99,48 +99,6 @@ set lockup_master       DLLx1_ASAP7_75t_R
 set scan_buffer         BUFx4_ASAP7_75t_R
 set scan_inverter       INVx2_ASAP7_75t_R
 
-# ---------------------------------------------------------------- clock tree
-# The trunk runs along the band from the clk pin, with a repeater at least
-# every trunk_step um and a tap under each partition's clk pin. Pads of
-# delay_buffer in front of the taps balance the top's registers against the
-# partitions' own insertion delay, to within half the delay of one pad. The
-# tree is built of LVT cells, as the partition's is, so that the balance found
-# at the slow corner holds at the fast one too: with SLVT cells the top's tree
-# came out 95 ps late against the partitions at the fast corner.
-set trunk_buffer        BUFx16f_ASAP7_75t_L
-set tap_buffer          BUFx12f_ASAP7_75t_L
-set partition_tap       BUFx6f_ASAP7_75t_L
-set tree_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set tree_root           BUFx16f_ASAP7_75t_L
-set delay_buffer        BUFx2_ASAP7_75t_R
-set trunk_step          150.0
-set clock_skew_limit    20.0
-
-# The partitions' registers are aimed this much later than the top's at the
-# slow corner, half of it at the fast one. Their outputs to the core ports
-# then meet hold at the fast corner without delay cells, which their setup
-# slack at the slow corner can spare.
-set partition_lag       30
-set balance_rounds      12
-set trunk_rule          clock_trunk
-set sram_clock_buffer   BUFx6f_ASAP7_75t_L
-set sram_buffer_delay   20
-set sram_lead           30
-set sram_reach          200.0
-
-# ---------------------------------------------------------------- timing repair
-# Inputs are timed from the mean clock arrival, early against late, so nearly
-# every input needs some delay for hold; the kit's delay cells serve there.
-set hold_cells          {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}
-set hold_buffer_percent 60
-set setup_margin        0
-set hold_margin         5
-
-# On extracted wires the margins shrink to what sign-off needs, since each
-# repair after detailed routing moves wires that have met.
-set routed_setup_margin 0
-set routed_hold_margin  3
-
 # ---------------------------------------------------------------- placement
 set dont_use            {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set place_density       0.62
@@ -173,9 +131,12 @@ set clock_skew_limit    20.0
 set balance_rounds      12
 
 # The partitions' registers are aimed this much later than the top's at the
-# slow corner. Their outputs to the core ports then meet hold at the fast
-# corner without delay cells, and the paths into them gain setup slack.
-set partition_lag       30
+# slow corner, u_part0 to u_part3. Their outputs to the core ports then meet
+# hold at the fast corner without delay cells, and the paths into them gain
+# setup slack. u_part3 stands level with the top, since its host bus outputs
+# leave the strip at once: the top's share of their budget (50 ps) holds the
+# port buffer, but not also 30 ps of lag.
+set partition_lag       {40 30 30 0}
 
 # SRAM clock buffers hang on the top's tree where the SRAM takes its edge
 # sram_lead ps before its registers.
@@ -189,19 +150,17 @@ set sram_reach          200.0
 # every input needs some delay for hold; the kit's delay cells serve there.
 set hold_cells          {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}
 set hold_buffer_percent 60
-set setup_margin        0
-set hold_margin         5
+set hold_margin         2
 
-# On extracted wires the margins shrink to what sign-off needs, since each
-# repair after detailed routing moves wires that have met.
-set routed_setup_margin 0
+# Sign-off read the partition's port paths some 8 ps worse than the router's
+# own timer did (another reference pin, more port wire in its extraction), so
+# setup is repaired to 10 ps at every stage.
+set setup_margin        10
+
+# On extracted wires the hold margin shrinks to what sign-off needs, since
+# each repair after detailed routing moves wires that have met.
+set routed_setup_margin 10
 set routed_hold_margin  3
-
-# The chain outputs leave u_part3 and cross the strip to the west pins, about
-# 600 um, which the func-mode scan budget does not fit; they count in shift
-# mode. The gate and the setup repairs pass them by, since a repair that
-# meets ends this far behind takes the whole clock as out of reach.
-set repair_exempt       {scan_out*}
 
 # ---------------------------------------------------------------- routing
 # Global-route capacity kept back on each layer, for pin access and the

@@ -122,7 +122,7 @@ proc build_arm {net x stops} {
       set buffer_x [expr {$x + ($stop_x - $x) * $step / double($repeaters)}]
       set buffer [new_buffer $::trunk_buffer clock_trunk_[incr ::trunk_index] $buffer_x $::trunk_y]
       [$buffer findITerm A] connect $net
-      set net [new_clock_net clock_trunk_$::trunk_index $buffer {}]
+      set net [new_clock_net clock_trunk_net_$::trunk_index $buffer {}]
       lappend ::trunk_cells [$buffer getName]
       lappend ::trunk_nets  [$net getName]
     }
@@ -160,9 +160,9 @@ foreach iterm $partition_pins x $partition_x index $partitions {
 # registers.
 set stem [new_buffer $tap_buffer clock_top_stem $top_tap_x $trunk_y]
 [$stem findITerm A] connect [dict get $stop_nets top]
-set stem_net [new_clock_net clock_top_stem $stem {}]
+set stem_net [new_clock_net clock_top_stem_net $stem {}]
 lappend trunk_cells [$stem getName]
-lappend trunk_nets  clock_top_stem
+lappend trunk_nets  [$stem_net getName]
 
 set band_stops {}
 dict for {group iterms} $groups {
@@ -265,10 +265,10 @@ foreach iterm $sram_pins {
   set box    [$iterm getBBox]
   set buffer [new_buffer $sram_clock_buffer clock_sram_[llength $sram_cells] \
     [expr {[$box xMin] / double($dbu) - 1.0}] [expr {[$box yMin] / double($dbu)}]]
-  new_clock_net [$buffer getName] $buffer [list $iterm]
+  set net [new_clock_net clock_sram_net_[llength $sram_cells] $buffer [list $iterm]]
   lappend sram_cells  [$buffer getName]
   lappend trunk_cells [$buffer getName]
-  lappend trunk_nets  [$buffer getName]
+  lappend trunk_nets  [$net getName]
 
   set pin    [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   set offset $sram_buffer_delay
@@ -307,9 +307,7 @@ foreach net [lsearch -all -inline $trunk_nets clock_trunk_*] {
 set clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
-set_false_path -setup -to [get_ports $repair_exempt]
 repair_timing -setup -setup_margin $setup_margin
-unset_path_exceptions -setup -to [get_ports $repair_exempt]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells $hold_cells]

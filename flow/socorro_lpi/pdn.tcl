@@ -66,7 +66,29 @@ add_pdn_stripe -grid partition -layer M7 -width $width -spacing $spacing -pitch 
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch [list $cut_pitch_m6_m7 $cut_pitch_m6_m7]
 add_pdn_connect -grid partition -layers {M7 M8}
 
+# The channels hold no rows, and the core grid's M5 and M6 straps there would
+# stand as stubs that could end 0.1 um short of a partition's bus pins, where
+# the router shorted the bus wires to them. Obstructions keep the grid out of
+# the channels while it is drawn and go afterwards.
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set partitions [lsort -index 0 -integer [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $partition_master ? [list [[$inst getBBox] xMin] $inst] : [continue]}}]]
+set channel_blocks {}
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+  set west_box [[lindex $west 1] getBBox]
+  set east_box [[lindex $east 1] getBBox]
+  foreach layer {M5 M6} {
+    lappend channel_blocks [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [$west_box xMax] [$west_box yMin] [$east_box xMin] [$east_box yMax]]
+  }
+}
+
 pdngen
+
+foreach obstruction $channel_blocks {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # The kit gives M8 and M9 no resistance, which stops the drop analysis.
 set_layer_rc -layer M8 -resistance $resistance_m8

@@ -38,9 +38,7 @@ report_stage route_global
 # Setup alone is repaired here, and hold on the extracted wires.
 global_route -start_incremental
 repair_design
-set_false_path -setup -to [get_ports $repair_exempt]
 repair_timing -setup -setup_margin $setup_margin
-unset_path_exceptions -setup -to [get_ports $repair_exempt]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repaired.rpt
 global_connect
@@ -53,33 +51,8 @@ write_db  $build_dir/route_global.odb
 write_def $build_dir/route_global.def
 
 # ---------------------------------------------------------------- judgement
-# The gate reads the worst setup end at the slow corner that the exemptions
-# do not name.
-proc gated_slack {} {
-  with_output_to_variable text {
-    report_checks -corner slow -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end
-  }
-  set worst {}
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+) \(.*\)\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+) \((MET|VIOLATED)\)} $line -> end slack]} {
-      continue
-    }
-    set exempt 0
-    foreach pattern $::repair_exempt {
-      if {[string match $pattern $end]} {
-        set exempt 1
-      }
-    }
-    if {!$exempt && ($worst eq {} || $slack < $worst)} {
-      set worst $slack
-    }
-  }
-  if {$worst eq {}} {
-    error "route: no setup end to judge"
-  }
-  return $worst
-}
-set slow_setup [gated_slack]
+# The gate reads the worst setup slack at the slow corner.
+set slow_setup [sta::worst_slack -corner slow -max]
 puts [format "route_repaired: gated_setup_wns_ps %.2f" $slow_setup]
 if {$slow_setup < $route_setup_gate} {
   error [format "route: setup misses by %.1f ps at global route, beyond the gate of %.1f ps;\

@@ -72,46 +72,106 @@ global_connect
 global_placement -density $place_density
 
 # ---------------------------------------------------------------- segments
-# The flops are walked in columns west to east, up one column and down the
-# next, and the walk is cut into one segment per chain.
-set column_width [expr {round($scan_column * $dbu)}]
-set walk {}
+# Each chain runs from scan_in through u_part0 to u_part3 and then back west
+# through the top's own flops to scan_out, so that scan_out is driven from a
+# flop beside the west pins. The way back goes along the band, where the
+# stations' flops stand in lanes, and then across the top region, which is cut
+# into one strip per chain from south to north.
+set top_region_east [$fence_box xMax]
+set band_flops {}
+set region_flops {}
 foreach inst $scan_flops {
   lassign [center $inst] x y
-  set column [expr {$x / $column_width}]
-  lappend walk [list $inst $column [expr {$column % 2 ? -$y : $y}]]
+  if {$x >= $top_region_east} {
+    lappend band_flops [list $inst $x $y]
+  } else {
+    lappend region_flops [list $inst $x $y]
+  }
 }
-set walk [lsort -integer -index 2 $walk]
-set walk [lsort -integer -index 1 $walk]
-set flop_count [llength $walk]
+set flop_count [llength $scan_flops]
 
-# Each chain enters at scan_in, where the RTL wires it straight to the first
-# partition. The top segment goes in between, behind a lockup latch, and
-# passes the data on unchanged: every link from QN to SI inverts, so a
-# segment of odd length ends in an inverter.
+# Band lanes: the flops are taken east to west in groups of one per chain,
+# and within a group chain n gets the nth lowest.
+set lanes [lrepeat $scan_chains {}]
+set band_flops [lsort -integer -decreasing -index 1 $band_flops]
+for {set first 0} {$first < [llength $band_flops]} {incr first $scan_chains} {
+  set group [lsort -integer -index 2 [lrange $band_flops $first [expr {$first + $scan_chains - 1}]]]
+  set lane 0
+  foreach item $group {
+    lset lanes $lane [concat [lindex $lanes $lane] [list [lindex $item 0]]]
+    incr lane
+  }
+}
+
+# Top region strips: each chain takes as many flops as brings it to its share
+# of all the flops, and walks its strip east to west, up one column and down
+# the next.
+set region_flops [lsort -integer -index 2 $region_flops]
+set column_width [expr {round($scan_column * $dbu)}]
+set strips {}
+set first 0
+for {set lane 0} {$lane < $scan_chains} {incr lane} {
+  set share [expr {($lane + 1) * $flop_count / $scan_chains - $lane * $flop_count / $scan_chains}]
+  set count [expr {max(0, $share - [llength [lindex $lanes $lane]])}]
+  if {$lane == $scan_chains - 1} {
+    set count [expr {[llength $region_flops] - $first}]
+  }
+  set walk {}
+  foreach item [lrange $region_flops $first [expr {$first + $count - 1}]] {
+    lassign $item inst x y
+    set column [expr {$x / $column_width}]
+    lappend walk [list $inst $column [expr {$column % 2 ? -$y : $y}]]
+  }
+  set walk [lsort -integer -index 2 $walk]
+  set walk [lsort -integer -decreasing -index 1 $walk]
+  lappend strips [lmap item $walk {lindex $item 0}]
+  incr first $count
+}
+
+# Lanes and strips go to the chains in the order of their scan_out pins from
+# south to north.
+set pins {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  lappend pins [list $chain [expr {[$box yMin] + [$box yMax]}]]
+}
+set segment_of {}
+set lane 0
+foreach item [lsort -integer -index 1 $pins] {
+  dict set segment_of [lindex $item 0] [concat [lindex $lanes $lane] [lindex $strips $lane]]
+  incr lane
+}
+
+# The RTL wires u_part3's scan_out straight to the port. The top segment goes
+# in between, behind a lockup latch, and passes the data on unchanged: every
+# link from QN to SI inverts, so a segment of odd length ends in an inverter.
 set clock_net [[$block findBTerm $clock_port] getNet]
 set report [open $build_dir/scan_chains.txt w]
 puts $report [format "%-6s %-9s %-9s %s" chain position stored instance]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $flop_count / $scan_chains}]
-  set last  [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
-  set flops [lmap item [lrange $walk $first $last] {lindex $item 0}]
+  set flops [dict get $segment_of $chain]
+  if {![llength $flops]} {
+    error "scan: chain $chain has no flop of the top"
+  }
 
-  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set entry {}
-  foreach iterm [$in_net getITerms] {
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set exit {}
+  foreach iterm [$out_net getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
-      lappend entry $iterm
+      lappend exit $iterm
     }
   }
-  if {[llength $entry] != 1} {
-    error "scan: scan_in\[$chain\] does not lead to one partition"
+  if {[llength $exit] != 1} {
+    error "scan: scan_out\[$chain\] is not driven by one partition"
   }
-  set entry [lindex $entry 0]
-  $entry disconnect
+  set exit [lindex $exit 0]
+  $exit disconnect
+  set return_net [odb::dbNet_create $block scan_return_$chain]
+  $exit connect $return_net
 
-  set lockup [new_cell $lockup_master scan_lockup_$chain [[lindex $flops 0] getLocation]]
-  [$lockup findITerm D] connect $in_net
+  set box [$exit getBBox]
+  set lockup [new_cell $lockup_master scan_lockup_$chain [list [$box xMin] [$box yMin]]]
+  [$lockup findITerm D] connect $return_net
   [$lockup findITerm CLK] connect $clock_net
   set link [odb::dbNet_create $block scan_lockup_out_$chain]
   [$lockup findITerm Q] connect $link
@@ -127,12 +187,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set end_master [expr {[llength $flops] % 2 ? $scan_inverter : $scan_buffer}]
   set end [new_cell $end_master scan_top_end_$chain [[lindex $flops end] getLocation]]
   [$end findITerm A] connect $link
-  set out_net [odb::dbNet_create $block scan_top_out_$chain]
   [$end findITerm Y] connect $out_net
-  $entry connect $out_net
 }
 close $report
-puts "scan: $flop_count flops in $scan_chains top segments"
+puts "scan: $flop_count flops in $scan_chains top segments, [llength $band_flops] of them in the band"
 
 # ---------------------------------------------------------------- scan_en tree
 # Scan flops and clock gates take scan_en from a buffer at the centre of their

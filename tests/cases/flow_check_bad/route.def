@@ -1,3 +1,6 @@
+# ============================================================================
+# route.def : overlapping and stray SRAMs of a partition
+# ============================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,0 +1,6 @@
+# ============================================================================
+# pdn.def : empty pdn stage layout of a partition
+# ============================================================================
+VERSION 5.8 ;
+DESIGN lpi_part ;
+END DESIGN

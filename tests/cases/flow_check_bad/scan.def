@@ -1,0 +1,6 @@
+# ============================================================================
+# scan.def : empty scan stage layout of a partition
+# ============================================================================
+VERSION 5.8 ;
+DESIGN lpi_part ;
+END DESIGN
