@@ -60,3 +60,37 @@ equiv: equiv-lpi_part equiv-socorro_lpi
 test: model-tests bench mutants
 	$(MAKE) route
 	$(MAKE) flow-checks early equiv
+
+# ---------------------------------------------------------------- hand-off views
+# GDS, netlist, SPEF and SDC of each level, and the partition's abstract and
+# timing views, gathered under build/handoff.
+HANDOFF := build/handoff
+
+.PHONY: views
+views: layout lpi_part-views
+	@mkdir -p $(HANDOFF)/lpi_part $(HANDOFF)/socorro_lpi
+	cp build/lpi_part/final.gds build/lpi_part/final.v build/lpi_part/final.spef $(HANDOFF)/lpi_part/
+	cp $(lpi_part_views) $(HANDOFF)/lpi_part/
+	cp constraints/lpi_part_func.sdc constraints/lpi_part_shift.sdc constraints/lpi_common.sdc $(HANDOFF)/lpi_part/
+	cp build/socorro_lpi/final.gds build/socorro_lpi/final.v build/socorro_lpi/final.spef $(HANDOFF)/socorro_lpi/
+	cp constraints/socorro_lpi_func.sdc constraints/socorro_lpi_shift.sdc constraints/lpi_common.sdc $(HANDOFF)/socorro_lpi/
+	@ls -l $(HANDOFF)/*
+
+# ---------------------------------------------------------------- sign-off
+# From a clean build: both levels to GDS, the partition's sign-off, then the
+# top's (which needs the partition's), then the project's own checks.
+.PHONY: signoff signoff-lpi_part signoff-socorro_lpi own-checks
+signoff:
+	rm -rf build/lpi_part build/socorro_lpi build/signoff build/flat
+	$(MAKE) layout lpi_part-views
+	$(MAKE) signoff-lpi_part
+	$(MAKE) signoff-socorro_lpi
+	$(MAKE) own-checks
+
+signoff-lpi_part:
+	signoff run signoff/lpi_part.toml -j 8
+
+signoff-socorro_lpi:
+	signoff run signoff/socorro_lpi.toml -j 8
+
+own-checks: check-depth check-slvt check-ir flat-timing scan-shift check-floorplan
