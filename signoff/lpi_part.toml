@@ -25,6 +25,12 @@ sdc  = ["constraints/lpi_part_shift.sdc"]
 name  = "fakeram_256x128"
 model = ["sim/macros/fakeram_256x128.sv"]
 
+# ------------------------------------------------------------- structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain enters a level, to hold data across the clock skew between levels"
+
 # ------------------------------------------------------------------ scan
 [[inserted]]
 hold   = { scan_en = 0 }

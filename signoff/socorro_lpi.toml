@@ -61,6 +61,17 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "in scan mode the synchronizer is bypassed and the tester drives the reset directly"
 
+# ------------------------------------------------------------- structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain enters a level, to hold data across the clock skew between levels"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "byte-lane bits of the 32-bit register port, which the specification has the port ignore"
+
 # ------------------------------------------------------------------ scan
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
