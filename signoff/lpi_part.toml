@@ -6,10 +6,14 @@ include = "signoff/lpi_part.limits.toml"
 design  = "designs/lpi_part.json"
 patience = 3
 
+# A run may judge a saved copy of the layout with -D part=FOLDER.
+[vars]
+part = "build/lpi_part"
+
 [files]
-synth = "build/lpi_part/synth.v"
-def   = "build/lpi_part/final.def"
-gds   = "build/lpi_part/final.gds"
+synth = "$part/synth.v"
+def   = "$part/final.def"
+gds   = "$part/final.gds"
 
 # ----------------------------------------------------------------- modes
 [[mode]]

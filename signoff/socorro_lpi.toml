@@ -6,10 +6,15 @@ include = "signoff/socorro_lpi.limits.toml"
 design  = "design.json"
 patience = 3
 
+# A run may judge saved copies of the layouts with -D top=FOLDER -D part=FOLDER.
+[vars]
+top  = "build/socorro_lpi"
+part = "build/lpi_part"
+
 [files]
-synth = "build/socorro_lpi/synth.v"
-def   = "build/socorro_lpi/final.def"
-gds   = "build/socorro_lpi/final.gds"
+synth = "$top/synth.v"
+def   = "$top/final.def"
+gds   = "$top/final.gds"
 
 # ----------------------------------------------------------------- modes
 [[mode]]
@@ -35,9 +40,9 @@ model = ["sim/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "lpi_part"
-lef  = "build/lpi_part/views/lpi_part.lef"
-gds  = "build/lpi_part/final.gds"
-lib  = { slow = "build/lpi_part/views/lpi_part_ss.lib", typical = "build/lpi_part/views/lpi_part_tt.lib", fast = "build/lpi_part/views/lpi_part_ff.lib" }
+lef  = "$part/views/lpi_part.lef"
+gds  = "$part/final.gds"
+lib  = { slow = "$part/views/lpi_part_ss.lib", typical = "$part/views/lpi_part_tt.lib", fast = "$part/views/lpi_part_ff.lib" }
 
 # ---------------------------------------------------------- port budgets
 # The scan ports are timed in functional mode too, since the chains pass

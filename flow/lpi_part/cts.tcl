@@ -267,7 +267,7 @@ foreach iterm $sram_pins {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clock_sram_$name]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clock_sram_$name]
+  set net [odb::dbNet_create $block clock_sram_net_$name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
