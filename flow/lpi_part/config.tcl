@@ -48,17 +48,6 @@ set strap6_spacing   0.096
 set strap6_pitch     10.8
 set strap6_offset    0.513
 
-# ---------------------------------------------------------------- routing
-# Detailed routing starts only from a global route without overflow whose
-# slow-corner setup slack, on global-route parasitics, is above the gate.
-set signal_layers    M2-M6
-set clock_layers     M4-M6
-set route_adjustment 0.25
-set route_setup_gate -20.0
-set antenna_margin   10
-set route_bottom     M2
-set route_top        M6
-
 # ---------------------------------------------------------------- scan
 # Flops that stay out of the chains, such as synchronizer stages, which a chain
 # must never pass; every input of the partition is synchronous, so none here.
@@ -78,36 +67,46 @@ set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set place_density    0.65
 
 # Port buffers in LVT: the buses cross the partition in one cycle and need
-# their speed, while the SLVT share is kept for the logic. They drive the long
-# wires behind the host-bus and broadcast pins and keep this size to the end.
-set port_buffer      BUFx4_ASAP7_75t_L
+# their speed, while the SLVT share is kept for the logic.
+set port_buffer      BUFx3_ASAP7_75t_L
 
 # ---------------------------------------------------------------- clock tree
 # LVT buffers keep the insertion delay, and with it the spread between
 # corners, short without spending the SLVT share. The skew limit keeps the
 # port registers within the 33 ps (5 percent of the period) of the mean clock
 # arrival that sign-off allows them.
-set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root       BUFx16f_ASAP7_75t_L
-set clock_skew_limit 25.0
-set sram_clock_lift  2
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root        BUFx16f_ASAP7_75t_L
+set clock_skew_limit  25.0
+set sram_clock_lift   2
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 
 # ---------------------------------------------------------------- timing repair
 # The hold margin covers the 4 to 6 ps that flat timing across the levels
 # reads worse than the partition alone.
-set setup_margin     10.0
-set hold_margin      7.0
+set setup_margin        10.0
+set hold_margin         7.0
 
 # Hold buffers on the host-bus inputs cost their setup twice over, so repair
 # before detailed routing keeps no more in hand than at the clock tree.
-set route_hold_margin 7.0
+set route_hold_margin   7.0
 
 # On extracted wires the margins are what the sign-off targets need. Sign-off's
 # extraction reads the long port wires up to 8 ps slower than the router's,
 # and its hold about 1 ps better.
 set routed_setup_margin 10.0
 set routed_hold_margin  6.0
+
+# ---------------------------------------------------------------- routing
+# Detailed routing starts only from a global route without overflow whose
+# slow-corner setup slack, on global-route parasitics, is above the gate.
+set signal_layers    M2-M6
+set clock_layers     M4-M6
+set route_adjustment 0.25
+set route_setup_gate -20.0
+set antenna_margin   10
+set route_bottom     M2
+set route_top        M6
 
 # ---------------------------------------------------------------- finish
 # Plain fillers only, since decaps added after routing can break spacing to

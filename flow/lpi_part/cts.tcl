@@ -311,5 +311,8 @@ set sram_arrivals [lmap iterm $sram_pins {
 puts [format "cts: late clock arrival at the slow corner, registers %.1f to %.1f ps, mean %.1f ps; SRAMs %s ps" \
   [lindex $arrivals 0] [lindex $arrivals end] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $sram_arrivals]
 
+source flow/common/figures.tcl
+report_unconstrained cts
+
 write_db  $build_dir/cts.odb
 write_def $build_dir/cts.def

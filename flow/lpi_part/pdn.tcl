@@ -33,5 +33,9 @@ add_pdn_connect -grid mirror -layers {M4 M5}
 
 pdngen
 
+# ---------------------------------------------------------------- reports
+source flow/common/figures.tcl
+report_supply pdn
+
 write_db  $build_dir/pdn.odb
 write_def $build_dir/pdn.def

@@ -19,26 +19,6 @@ global_placement -timing_driven -density $place_density
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
-
-# The port buffers keep their size. Hold repair on the paths from inputs,
-# whose min delay is 0, would shrink them, and a small buffer on the long
-# wire behind a port slows the max-delay path several times what it adds to
-# the min-delay one.
-set port_buffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne $port_buffer} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]]} {
-      lappend port_buffers [$inst getName]
-      break
-    }
-  }
-}
-set_dont_touch [get_cells $port_buffers]
-puts "place: [llength $port_buffers] port buffers held at $port_buffer"
 repair_design
 global_connect
 
@@ -51,6 +31,8 @@ check_placement -verbose
 estimate_parasitics -placement
 source flow/common/report.tcl
 report_stage place
+source flow/common/figures.tcl
+report_unconstrained place
 
 write_db  $build_dir/place.odb
 write_def $build_dir/place.def

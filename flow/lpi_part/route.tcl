@@ -68,7 +68,9 @@ tool_hook route_detailed
 # route's estimate. The last repair pads those ends and routes the change.
 read_extracted $build_dir/route_hold.spef
 global_route -start_incremental
-repair_timing -hold -hold_margin $routed_hold_margin
+set hold_options {}
+tool_hook route_hold
+repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_options
 detailed_placement
 global_route -end_incremental
 route_detail
@@ -83,3 +85,7 @@ write_def $build_dir/route.def
 # ---------------------------------------------------------------- extracted timing
 read_extracted $build_dir/route.spef
 report_stage route
+source flow/common/figures.tcl
+report_wiring route
+report_supply route
+report_unconstrained route

@@ -72,12 +72,17 @@ add_pdn_connect -grid partition -layers {M7 M8}
 # the channels while it is drawn and go afterwards.
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
-set partitions [lsort -index 0 -integer [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] eq $partition_master ? [list [[$inst getBBox] xMin] $inst] : [continue]}}]]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    lappend partitions [list [[$inst getBBox] xMin] [$inst getBBox]]
+  }
+}
+set partitions [lsort -integer -index 0 $partitions]
 set channel_blocks {}
 foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
-  set west_box [[lindex $west 1] getBBox]
-  set east_box [[lindex $east 1] getBBox]
+  set west_box [lindex $west 1]
+  set east_box [lindex $east 1]
   foreach layer {M5 M6} {
     lappend channel_blocks [odb::dbObstruction_create $block [$tech findLayer $layer] \
       [$west_box xMax] [$west_box yMin] [$east_box xMin] [$east_box yMax]]

@@ -66,8 +66,66 @@ detailed_route \
   -top_routing_layer    $route_top \
   -verbose              1
 
-# Repairs on the routed design start from extracted wires.
+# ---------------------------------------------------------------- hold cells on extracted wires
+# Hold cells put in on estimated wires can end well above their margin once
+# the wires are extracted, on inputs whose setup then misses its margin (up
+# to four cells on reg_write). On every such path they are taken out while
+# the hold check keeps 2 ps over its margin, and the change is routed.
+proc driver_pin {pin} {
+  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $other direction] eq "output"} {
+      return $other
+    }
+  }
+  return {}
+}
+
+proc trim_hold_cells {} {
+  set ends [all_registers -edge_triggered -data_pins]
+  foreach inst [get_cells u_part*] {
+    lappend ends {*}[get_pins -of_objects $inst -filter "direction == input"]
+  }
+  set removed 0
+  foreach end $ends {
+    set setup [get_property $end slack_max]
+    if {![string is double -strict $setup] || $setup >= $::routed_setup_margin} {
+      continue
+    }
+    set load $end
+    while {[set driver [driver_pin $load]] ne {}} {
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]
+          || [llength [get_pins -of_objects [get_nets -of_objects $driver]]] != 2} {
+        break
+      }
+      set input [get_pins $name/A]
+      set delay [expr {min([get_property $driver arrival_min_rise] - [get_property $input arrival_min_rise],
+                           [get_property $driver arrival_min_fall] - [get_property $input arrival_min_fall])}]
+      if {[string match hold* $name] && [get_property $end slack_min] - $delay >= $::routed_hold_margin + 2.0} {
+        remove_buffers $name
+        incr removed
+      } else {
+        set load $input
+      }
+    }
+  }
+  return $removed
+}
+
 read_extracted $build_dir/route_detailed.spef
+global_route -start_incremental
+puts "route: hold_cells_removed [trim_hold_cells]"
+detailed_placement
+global_route -end_incremental
+detailed_route \
+  -output_drc           $build_dir/route_drc.rpt \
+  -bottom_routing_layer $route_bottom \
+  -top_routing_layer    $route_top \
+  -verbose              1
+
+# Repairs on the routed design start from extracted wires.
+read_extracted $build_dir/route_trimmed.spef
 tool_hook route_detailed
 
 set channel [open $build_dir/route_drc.rpt]
