@@ -196,7 +196,10 @@ partition RTL does. Both models follow them and the specification carries them.
 
 One counterexample was met while the model was written (6.1). The others are from alternative rules
 that were run to show that the properties fail on them. Cases 6.1 to 6.6 are cases of the bench's
-model-case run. Cases 6.7 to 6.9 come from the pipelined lane and are not.
+model-case run (``test=models``). Cases 6.7 to 6.9 come from the pipelined lane and are in the same
+run, adapted: the root sends a block's words with no gap, so the bench makes 6.8 and 6.9 meet at a block
+boundary, with the port's last replay read of one block swept from 2 cycles before to 5 cycles after the
+next block's first word.
 
 6.1 Replay pointer and a block start in the same cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

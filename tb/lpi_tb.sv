@@ -438,6 +438,7 @@ module lpi_tb;
       core_dead[c]          = 1'b0;
       core_stall_block[c]   = -1;
       core_extra_credit[c]  = 0;
+      core_drain_period[c]  = 0;
     end
   endtask
 
@@ -465,6 +466,32 @@ module lpi_tb;
                            c, block.name(), block.arrival[c], expected));
         end
     end
+  endfunction
+
+  // A port that stalls for a while in a burst goes into replay, and once its
+  // credits are back it is served at a constant distance behind the
+  // station. It then takes the block's last word at most its stall plus
+  // DISTANCE_SLACK cycles (credit loop, lag buffer and lane stages) later
+  // than a live port would.
+  localparam int DISTANCE_SLACK = 16;
+
+  function automatic void check_distance(lpi_tb_block block, logic [63:0] cores, int stall_base,
+                                         int stall_step);
+    int lag;
+    int stall;
+    int worst;
+    worst = 0;
+    for (int c = 0; c < core_count; c++)
+      if (cores[c] && block.done_mask[c]) begin
+        lag   = block.finish[c] - block.arrival[c] - (block.words - 1);
+        stall = stall_base + stall_step * (c / CORES_PER_PART);
+        if (lag - stall > worst)
+          worst = lag - stall;
+        if (lag > stall + DISTANCE_SLACK)
+          fail($sformatf("core %0d took the last word of %s %0d cycles late after a stall of %0d",
+                         c, block.name(), lag, stall));
+      end
+    note($sformatf("ports behind a stall finished %s at most %0d cycles beyond their stall", block.name(), worst));
   endfunction
 
   function automatic string figure_text(real value);
@@ -579,6 +606,7 @@ module lpi_tb;
     logic [63:0] stalled;
     logic [63:0] mask;
     int          stalling [] = '{3, 17, 21, 26, 30, 40, 55};
+    int          first;
     core_setup(1, 0, 0);
     set_stall(2,  3,  10,  6);
     set_stall(7,  3,  40,  11);
@@ -629,6 +657,19 @@ module lpi_tb;
       void'(send(random_pointer(), test_rng.range(0, 600), mask));
     end
     wait_delivered();
+
+    // every port stalls early in a long block, the ports of a partition
+    // alike, and then keeps its distance through the rest of the burst
+    core_setup(0, 0, 0);
+    descriptor_gap_max = 0;
+    wait_cycles(40);
+    first = blocks.size() - epoch_base;
+    for (int c = 0; c < core_count; c++)
+      set_stall(c, first, 16, 24 + 6 * (c / CORES_PER_PART));
+    void'(send(random_pointer(), MAX_ARG_BYTES));
+    void'(send(random_pointer(), MAX_ARG_BYTES));
+    wait_delivered();
+    check_distance(blocks[epoch_base + first], '1, 24, 6);
     finish_run('0);
   endtask
 
@@ -1165,10 +1206,63 @@ module lpi_tb;
       wait_seen(blocks[i].grid_id);
     u_reg.write(REG_SLOT_LIMIT, 32'd8);
 
+    // an unbound completion against a write that clears ERROR[4]
+    wait_completions();
+    w1c_sweep();
+
     // launches counted
     for (int i = 0; i < 6; i++)
       void'(send(random_pointer(), test_rng.range(0, 300), random_mask()));
     finish_run('0);
+  endtask
+
+  // The completion is taken from 14 cycles before to 2 cycles after the
+  // write's acknowledge, so that in one trial its error event lands in the
+  // cycle of the write. The bit must stay set for a completion taken after
+  // the acknowledge, and be cleared for one whose status delay ended before
+  // the write was requested. The outcomes are listed against the
+  // completion's cycle less the acknowledge's.
+  task automatic w1c_sweep();
+    int          ticket;
+    int          taken;
+    int          request;
+    int          acked;
+    logic [31:0] value;
+    string       outcome;
+    completion_policy = 0;
+    outcome = "";
+    for (int lead = 12; lead >= -4; lead--) begin
+      if (lead > 0) begin
+        complete(32'h0bad_1000);
+        wait_cycles(lead);
+        ticket = u_reg.post(1'b1, REG_ERROR, 32'h10);
+      end else begin
+        ticket = u_reg.post(1'b1, REG_ERROR, 32'h10);
+        wait_cycles(-lead);
+        complete(32'h0bad_1000);
+      end
+      u_reg.wait_for(ticket);
+      wait_completions();
+      wait_cycles(STATUS_WINDOW + 2);
+      u_reg.read(REG_ERROR, value);
+      taken   = completion_cycle;
+      request = u_reg.request_cycles[ticket];
+      acked   = u_reg.ack_cycles[ticket];
+      if (value != (32'(value[4]) << 4))
+        fail($sformatf("ERROR 0x%08h after an unbound completion", value));
+      if (taken > acked && !value[4])
+        fail($sformatf("ERROR[4] lost: completion taken at cycle %0d, after the clearing write's reg_ack at %0d",
+                       taken, acked));
+      if (taken + STATUS_WINDOW < request && value[4])
+        fail($sformatf("ERROR[4] set by a completion at cycle %0d survived a clearing write requested at %0d",
+                       taken, request));
+      outcome = {outcome, $sformatf(" %0d:%0d", taken - acked, value[4])};
+      u_reg.write(REG_ERROR, 32'h10);
+      u_reg.expect_value(REG_ERROR, 32'd0, '1, "ERROR after clearing bit 4");
+    end
+    unbound_completions = 0;
+    completion_policy   = 1;
+    note($sformatf("ERROR[4] after a completion at reg_ack + n (n:bit):%s", outcome));
   endtask
 
   // ---------------------------------------------------------------- pass-through
@@ -1376,7 +1470,114 @@ module lpi_tb;
       if (!find_grid(second).done_mask[PORT])
         fail($sformatf("core %0d did not take the block after its enable was set again", PORT));
     end
+    core_busy_permille[PORT] = 0;
+
+    // 7: the tail of a block for the port alone and word 0 of the next,
+    //    whose other core is disabled, fill the lag buffer; the next word
+    //    sends the port into replay, and credits come back one at a time
+    for (int trial = 0; trial < 3; trial++) begin
+      wait_core_idle(PORT);
+      u_reg.write(REG_ENABLE_LO, ~(32'd1 << (PORT + 1)));
+      wait_cycles(ENABLE_WINDOW);
+      core_dead[PORT] = 1'b1;
+      void'(send(random_pointer(), 16 * (7 + trial), 64'd1 << PORT));
+      void'(send(random_pointer(), 600, (64'd1 << PORT) | (64'd1 << (PORT + 1))));
+      wait_accepted();
+      wait_broadcast_idle();
+      u_reg.expect_value(REG_REPLAY_LO, 32'd1 << PORT, 32'd1 << PORT, "port in replay behind a full lag buffer");
+      core_drain_period[PORT] = 6;
+      core_dead[PORT]         = 1'b0;
+      wait_delivered();
+      core_drain_period[PORT] = 0;
+      u_reg.write(REG_ENABLE_LO, 32'hffff_ffff);
+      wait_cycles(ENABLE_WINDOW);
+    end
+
+    // 8 and 9: a port in replay reads the last word of its block while a
+    //    block of other cores passes, and its next block starts around
+    //    that read; first with its credits back at once after a stall,
+    //    then with one credit at a time
+    catch_up_sweep(PORT, 0, 30);
+    catch_up_sweep(PORT, 4, 0);
     finish_run('0);
+  endtask
+
+  // until nothing is queued, fetched, staged or sent, in two reads in a row,
+  // since the queue count follows a dequeue one cycle late
+  task automatic wait_broadcast_idle(int limit = 2000);
+    logic [31:0] status;
+    int          idle;
+    idle = 0;
+    for (int waited = 0; waited < limit; waited += 8) begin
+      u_reg.read(REG_STATUS, status);
+      idle = (status[6:0] == 7'd0 && status[21:16] == 6'd0) ? idle + 1 : 0;
+      if (idle == 2)
+        return;
+      wait_cycles(4);
+    end
+    fail($sformatf("STATUS 0x%08h, broadcast not idle", status));
+  endtask
+
+  // Blocks B (the port and a reference core), X (the reference alone) and C
+  // (both) follow a long block for the reference, so all three are staged
+  // and leave back to back. The port stalls in B, or drains one word every
+  // period cycles. The result is the cycle at which the port took B's last
+  // word, counted from B's word 0 at the reference, and the number of
+  // cycles from the grant of that read (four cycles before the core takes
+  // it from the lane) to C's word 0 at the station.
+  localparam int CATCH_UP_WORDS = 40;
+
+  task automatic catch_up_trial(int port, int period, int stall, int x_words, output int reach,
+                                output int offset);
+    int          reference;
+    int          first;
+    logic [31:0] b_grid;
+    logic [31:0] c_grid;
+    lpi_tb_block b;
+    lpi_tb_block c;
+    reference = port + 4;
+    wait_core_idle(port);
+    first = blocks.size() - epoch_base;
+    void'(send(random_pointer(), MAX_ARG_BYTES, 64'd1 << reference));
+    b_grid = send(random_pointer(), 16 * (CATCH_UP_WORDS - HEADER_WORDS), (64'd1 << port) | (64'd1 << reference));
+    void'(send(random_pointer(), 16 * (x_words - HEADER_WORDS), 64'd1 << reference));
+    c_grid = send(random_pointer(), 200, (64'd1 << port) | (64'd1 << reference));
+    if (stall > 0)
+      set_stall(port, first + 1, 8, stall);
+    core_drain_period[port] = period;
+    core_latency_max[port]  = 0;
+    wait_delivered();
+    core_drain_period[port] = 0;
+    core_latency_max[port]  = 1;
+    b      = find_grid(b_grid);
+    c      = find_grid(c_grid);
+    reach  = b.finish[port] - b.arrival[reference];
+    offset = c.arrival[reference] - 1 - (b.finish[port] - 4);
+  endtask
+
+  // One trial with a long X finds when the port reads B's last word; the
+  // others shorten X so that C's word 0 reaches the station from two cycles
+  // before that read to five cycles after it. The core returns each credit
+  // at once, so that the read keeps its cycle from trial to trial.
+  task automatic catch_up_sweep(int port, int period, int stall);
+    int    reach;
+    int    offset;
+    int    x_words;
+    int    calibrated;
+    string seen;
+    catch_up_trial(port, period, stall, WORDS_PER_BLOCK, calibrated, offset);
+    seen = $sformatf("%0d", offset);
+    for (int target = -2; target <= 5; target++) begin
+      x_words = target + calibrated - 3 - CATCH_UP_WORDS;
+      if (x_words < HEADER_WORDS || x_words > WORDS_PER_BLOCK) begin
+        fail($sformatf("port %0d took its block's last word %0d cycles after word 0, out of the sweep's reach",
+                       port, calibrated));
+        break;
+      end
+      catch_up_trial(port, period, stall, x_words, reach, offset);
+      seen = {seen, $sformatf(" %0d", offset)};
+    end
+    note($sformatf("port %0d (period %0d, stall %0d) met its next block at offsets %s", port, period, stall, seen));
   endtask
 
   // ==========================================================================

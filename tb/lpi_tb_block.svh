@@ -31,6 +31,7 @@ class lpi_tb_block;
   int            accept_cycle;
   int            first_seen;
   int            arrival [NUM_CORES];
+  int            finish [NUM_CORES];
   logic [63:0]   done_mask;
   logic [63:0]   skip_mask;
   bit            completion_queued;

@@ -28,6 +28,8 @@ module lpi_tb_core
   lpi_tb_block   current;
   int            current_start;
   int            next_word;
+  int            credit_count;
+  bit            pulse_at_full;
 
   initial credit = 1'b0;
 
@@ -129,6 +131,7 @@ module lpi_tb_core
     next_word++;
     if (wlast || next_word >= current.words) begin
       current.done_mask[INDEX] = 1'b1;
+      current.finish[INDEX]    = cycle;
       core_next[INDEX]         = current.index + 1;
       current                  = null;
     end
@@ -148,12 +151,29 @@ module lpi_tb_core
     end
   endfunction
 
+  // ---------------------------------------------------------------- credit count at the pins
+  // The count follows C - w + p from the pins, as an upper bound: a pulse
+  // dropped at a full count may still be counted against a write in the next
+  // cycle, since a port may count a pulse one cycle late.
+  function automatic void count_credit(bit write, bit pulse);
+    bit late;
+    late = pulse_at_full && write;
+    if (write && credit_count == 0)
+      fail($sformatf("core %0d written without credit", INDEX));
+    pulse_at_full = credit_count == CORE_CREDITS && pulse && !write;
+    credit_count  = credit_count - int'(write) + int'(pulse) + int'(late);
+    if (credit_count > CORE_CREDITS)
+      credit_count = CORE_CREDITS;
+  endfunction
+
   // ---------------------------------------------------------------- bank and credit return
   function automatic void drain();
     if (held > 0 && !core_dead[INDEX] && cycle >= busy_until) begin
       held--;
       credit_due.push_back(cycle + rng.range(0, core_latency_max[INDEX]));
-      if (core_busy_permille[INDEX] > 0 && rng.chance(core_busy_permille[INDEX]))
+      if (core_drain_period[INDEX] > 1)
+        busy_until = cycle + core_drain_period[INDEX];
+      else if (core_busy_permille[INDEX] > 0 && rng.chance(core_busy_permille[INDEX]))
         busy_until = cycle + 1 + rng.range(0, core_busy_max[INDEX]);
     end
   endfunction
@@ -164,13 +184,16 @@ module lpi_tb_core
         rng    = random_stream(1000 + INDEX);
         seeded = 1'b1;
       end
-      held       = 0;
-      busy_until = 0;
-      current    = null;
-      next_word  = 0;
+      held          = 0;
+      busy_until    = 0;
+      current       = null;
+      next_word     = 0;
+      credit_count  = CORE_CREDITS;
+      pulse_at_full = 1'b0;
       credit_due.delete();
       credit <= 1'b0;
     end else begin
+      count_credit(wvalid, credit);
       follow_enable();
       if (wvalid)
         receive();

@@ -38,6 +38,7 @@ module lpi_tb_cpl_source
 
     if (cpl_valid && cpl_ready) begin
       sent++;
+      completion_cycle = cycle;
       if (rst_n)
         completion_accepted(cpl_grid_id);
       else

@@ -20,6 +20,9 @@ package lpi_tb_pkg;
   // configuration delay after a register write's acknowledge
   localparam int ENABLE_WINDOW = 8;
 
+  // status delay after an event at a pin
+  localparam int STATUS_WINDOW = 8;
+
   // A run ends at the error limit, so that a broken design fails fast.
   function automatic void fail(string text);
     errors++;
@@ -143,6 +146,7 @@ package lpi_tb_pkg;
   } completion_t;
 
   completion_t   completions_pending [$];
+  int            completion_cycle;
 
   // descriptors waiting in the source, and its idle cycles between them
   logic [255:0]  descriptors_waiting [$];
@@ -167,6 +171,7 @@ package lpi_tb_pkg;
   int            core_stall_word [NUM_CORES];
   int            core_stall_length [NUM_CORES];
   int            core_extra_credit [NUM_CORES];
+  int            core_drain_period [NUM_CORES];
 
   // ---------------------------------------------------------------- reset
   function automatic void bench_reset();

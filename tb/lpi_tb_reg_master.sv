@@ -30,6 +30,8 @@ module lpi_tb_reg_master
   request_t     requests [$];
   string        labels [$];
   logic [31:0]  results [int];
+  int           request_cycles [int];
+  int           ack_cycles [int];
   int           issued;
   int           completed;
 
@@ -79,7 +81,8 @@ module lpi_tb_reg_master
     if (active.check && (data & active.care) != (active.expected & active.care))
       fail($sformatf("register 0x%02h %s reads 0x%08h, expected 0x%08h (mask 0x%08h)",
                      active.address, active_label, data, active.expected, active.care));
-    results[completed] = data;
+    results[completed]    = data;
+    ack_cycles[completed] = cycle;
     completed++;
     busy = 1'b0;
   endfunction
@@ -90,6 +93,7 @@ module lpi_tb_reg_master
     busy         = 1'b1;
     waited       = 0;
     reset_during = !rst_n;
+    request_cycles[completed] = cycle + 1;
     reg_req   <= 1'b1;
     reg_write <= active.write;
     reg_addr  <= active.address;
