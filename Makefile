@@ -34,7 +34,7 @@ model-tests:
 .PHONY: bench mutants coverage
 bench:
 	signoff run signoff/lpi_part.toml --only lock,design,bench --out build/checks/lpi_part_bench
-	signoff run signoff/socorro_lpi.toml --only lock,design,bench --out build/checks/socorro_lpi_bench
+	signoff run signoff/socorro_lpi.toml --only lock,design,bench,coverage --out build/checks/socorro_lpi_bench
 
 mutants:
 	signoff run signoff/socorro_lpi.toml --only mutants --out build/checks/socorro_lpi_mutants
