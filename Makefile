@@ -94,3 +94,12 @@ signoff-socorro_lpi:
 	signoff run signoff/socorro_lpi.toml -j 8
 
 own-checks: check-depth check-slvt check-ir flat-timing scan-shift check-floorplan
+
+# ---------------------------------------------------------------- README picture
+# The small picture in the README, from the top's final layout.
+.PHONY: readme-picture
+readme-picture: build/socorro_lpi/final.def build/lpi_part/views/lpi_part.lef
+	@mkdir -p doc/images
+	PICTURE_DEF=build/socorro_lpi/final.def PICTURE_BLOCK_LEF=build/lpi_part/views/lpi_part.lef \
+	  PICTURE_IMAGE=doc/images/socorro_lpi.png PICTURE_WIDTH=1000 \
+	  $(PICTURE) flow/socorro_lpi/picture.tcl > build/socorro_lpi/readme_picture.log 2>&1

@@ -136,10 +136,10 @@ Bench runs are named by their ``test=`` argument.
        ``reg_ack`` between clock edges, at masters that keep running through
        the reset.
      - medium
-     - These three are register outputs that fall at the clock edge at which
-       their logic takes reset. ``m_axi_arvalid`` and ``m_axi_rready`` stay
-       gated by the synchronizer, since the interconnect is reset with the
-       design.
+     - These three are register outputs that fall at a clock edge, one edge
+       before their logic takes reset. ``m_axi_arvalid`` and ``m_axi_rready``
+       are gated by the synchronizer output, since the interconnect is reset
+       with the design. Row 15 moved all of these edges.
      - ``test=reset``, ``test=random_reset``
    * - 12
      - With the ``clk`` pin on the west edge, the clock insertion delay to the
@@ -171,6 +171,18 @@ Bench runs are named by their ``test=`` argument.
        register takes the last word. The replay cycle model follows these
        rules and passes.
      - ``make model`` (replay_cycle), ``test=replay``
+   * - 15
+     - The reset synchronizer asserted its output as soon as ``rst_n`` fell,
+       and that output reached the data inputs of synchronously reset flops
+       and the enables of clock gates. A fall of ``rst_n`` just before an
+       edge could leave some of them metastable. Sign-off's crossing check
+       found it on the first routed top (run 005).
+     - medium
+     - The synchronizer takes ``rst_n`` at its data input, so both edges are
+       synchronized. The ready and acknowledge outputs fall at the third
+       edge, the AXI4 valid and ready at the second, and the partitions take
+       reset at the sixth. The minimum length of 16 cycles still covers them.
+     - sign-off crossings check, ``test=reset``, ``test=random_reset``
 
 3. Checked and found sound
 ==========================

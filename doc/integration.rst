@@ -33,9 +33,11 @@ burst cut by the reset, and the cores hold no words and ignore writes while in
 reset.
 
 The masters of ``desc_``, ``cpl_`` and ``reg_`` may keep running through the
-reset. ``desc_ready``, ``cpl_ready`` and ``reg_ack`` fall at the first clock
-edge after ``rst_n`` falls, and a transfer completed at that edge is
-discarded. ``pass_in_valid`` should be driven to a known value during reset,
+reset. ``desc_ready``, ``cpl_ready`` and ``reg_ack`` fall at the third clock
+edge after ``rst_n`` falls, and a transfer completed up to that edge is
+discarded. ``m_axi_arvalid`` and ``m_axi_rready`` fall at the second edge and
+``core_wvalid`` at the sixth. The interconnect and the cores must ignore them
+from the assertion of ``rst_n`` until then, as they do while held in reset. ``pass_in_valid`` should be driven to a known value during reset,
 so that ``pass_out_valid`` is known when reset ends.
 
 

@@ -412,14 +412,15 @@ after ``rst_n`` rises waits until the logic behind the port has left reset.
 ===========  ==================================================  ==================================================
 Interface    While ``rst_n`` is asserted                         After ``rst_n`` rises
 ===========  ==================================================  ==================================================
-``desc_``    ``desc_ready`` falls at the first edge after        ``desc_ready`` rises no earlier than the third
+``desc_``    ``desc_ready`` falls at the third edge after        ``desc_ready`` rises no earlier than the fourth
              ``rst_n`` falls                                     edge
-``cpl_``     ``cpl_ready`` falls at the first edge               ``cpl_ready`` rises no earlier than the third edge
-``reg_``     ``reg_ack`` is low from the first edge              a request held through reset is served as a new
-                                                                 one, no earlier than the third edge
-``m_axi_``   ``m_axi_arvalid`` and ``m_axi_rready`` fall as      the first address is issued for a descriptor
-             ``rst_n`` falls                                     taken after reset
-``core_``    ``core_wvalid`` falls at the fourth edge            each port holds 8 credits, and pulses are counted
+``cpl_``     ``cpl_ready`` falls at the third edge               ``cpl_ready`` rises no earlier than the fourth
+                                                                 edge
+``reg_``     ``reg_ack`` is low from the third edge              a request held through reset is served as a new
+                                                                 one, no earlier than the fourth edge
+``m_axi_``   ``m_axi_arvalid`` and ``m_axi_rready`` fall at the  the first address is issued for a descriptor
+             second edge                                         taken after reset
+``core_``    ``core_wvalid`` falls at the sixth edge             each port holds 8 credits, and pulses are counted
                                                                  from the sixth edge
 ``pass_``    no change, ``pass_out_`` follows ``pass_in_``       no change
 ===========  ==================================================  ==================================================
@@ -500,11 +501,11 @@ results are allowed.
      - The value of one cycle between the request and ``reg_ack`` is
        returned, as section 9 gives.
    * - Reset against a descriptor in flight
-     - A descriptor taken at or before the first edge after ``rst_n`` falls
+     - A descriptor taken at or before the third edge after ``rst_n`` falls
        is discarded, with all queued descriptors and all blocks not yet
        delivered.
    * - Reset against a completion in flight
-     - A completion taken at or before the first edge is discarded with all
+     - A completion taken at or before the third edge is discarded with all
        bindings.
    * - Reset against an AXI4 burst in flight
      - The burst is abandoned. The interconnect is reset by the same
@@ -513,7 +514,7 @@ results are allowed.
      - An access not yet acknowledged is dropped. A write acknowledged
        before reset is overwritten by the reset values.
    * - Reset against core writes in flight
-     - Writes stop at the fourth edge. The cores are in reset and ignore
+     - Writes stop at the sixth edge. The cores are in reset and ignore
        them. No block is resumed after reset.
    * - Reset against the host bus
      - None. ``pass_out_`` repeats ``pass_in_`` 4 cycles later throughout.

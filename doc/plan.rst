@@ -24,8 +24,8 @@ wrapper in ``rtl/common``.
 =========  ======================  ==============================================  ==============
 Level      Unit                    Function                                        SRAMs
 =========  ======================  ==============================================  ==============
-top        reset synchronizer      asynchronous assertion and synchronous
-                                   release of ``rst_n``, bypassed in scan mode
+top        reset synchronizer      two-flop synchronizer of both edges of
+                                   ``rst_n``, bypassed in scan mode
 top        descriptor queue        intake on ``desc_``, length and alignment       1 x 64x256
                                    checks, 64-entry FIFO
 top        slot allocator          eight versioned slots, grid ID binding, slot
@@ -582,23 +582,26 @@ carries the code of the first.
 There is one clock and one reset, ``rst_n``, which is asynchronous and active
 low. No part of the design is reset alone.
 
-At the top a two-flop synchronizer (``lpi_reset_sync``) asserts its output as
-soon as ``rst_n`` falls and releases it at the second clock edge after
-``rst_n`` rises. In ``scan_mode`` it passes ``rst_n`` straight through. Its
-output is the top's synchronous reset, so the top's logic takes reset at the
-first edge after ``rst_n`` falls.
+At the top a two-flop synchronizer (``lpi_reset_sync``) takes ``rst_n`` at
+its data input, so its output falls at the second clock edge after ``rst_n``
+falls and rises at the second edge after ``rst_n`` rises. In ``scan_mode`` it
+passes ``rst_n`` straight through. Both edges are synchronized because every
+other flip-flop takes a synchronous reset: a reset that fell between edges
+would reach their data inputs at any point of the cycle. The synchronizer
+output is registered once more for the top's logic, which therefore takes
+reset at the fourth edge after ``rst_n`` falls.
 
 The synchronizer output also drives each partition's ``rst_n`` through two
 registers in the south band, and each partition registers its ``rst_n`` once
-more before use. A partition's logic takes reset at the fourth edge after
-``rst_n`` falls and leaves it three edges after the top. Apart from the
-synchronizer's two flops, no flip-flop has an asynchronous reset. Control
+more before use. A partition's logic takes reset at the sixth edge after
+``rst_n`` falls and leaves it at the sixth edge after ``rst_n`` rises. Control
 flip-flops have a synchronous reset, and data registers have none.
 
 12.2 Outputs at reset
 ---------------------
 
 The outputs that carry transfers behave as below when ``rst_n`` is asserted.
+Edges are counted from the assertion of ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -607,12 +610,12 @@ The outputs that carry transfers behave as below when ``rst_n`` is asserted.
    * - Output
      - At the assertion of ``rst_n``
    * - ``desc_ready``, ``cpl_ready``, ``reg_ack``
-     - register outputs that fall at the first edge, when their logic takes
-       reset
+     - register outputs that fall at the third edge, one edge before their
+       logic takes reset
    * - ``m_axi_arvalid``, ``m_axi_rready``
-     - fall at once, gated by the synchronizer output
+     - fall at the second edge, gated by the synchronizer output
    * - ``core_wvalid``
-     - falls at the edge at which the partition takes reset
+     - falls at the sixth edge, when the partition takes reset
    * - ``pass_out_*``
      - unaffected
 
@@ -620,7 +623,7 @@ The masters of ``desc_``, ``cpl_`` and ``reg_`` keep running through the reset.
 Their ready and acknowledge signals therefore change only at clock edges, since
 a signal that fell between edges could leave the master and the design
 disagreeing about a transfer. The AXI4 interconnect and the cores are reset by
-the same ``rst_n``. The cores ignore writes while in reset.
+the same ``rst_n`` and ignore the block's outputs while they are in reset.
 
 12.3 Transfers in flight
 ------------------------

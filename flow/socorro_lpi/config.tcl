@@ -93,6 +93,7 @@ set resistance_m9       8.9e-3
 
 # ---------------------------------------------------------------- scan
 set scan_chains         16
+set scan_exclude        {u_reset_sync.*}
 set scan_column         10.0
 set scan_bin            12.0
 set lockup_master       DLLx1_ASAP7_75t_R
@@ -155,11 +156,11 @@ set hold_margin         2
 # Sign-off read the partition's port paths some 8 ps worse than the router's
 # own timer did (another reference pin, more port wire in its extraction), so
 # setup is repaired to 10 ps at every stage.
-set setup_margin        10
+set setup_margin        20
 
 # On extracted wires the hold margin shrinks to what sign-off needs, since
 # each repair after detailed routing moves wires that have met.
-set routed_setup_margin 10
+set routed_setup_margin 20
 set routed_hold_margin  3
 
 # ---------------------------------------------------------------- routing

@@ -14,4 +14,8 @@ foreach macro {fakeram_256x128 fakeram7_256x256 fakeram7_64x256} {
 read_lef $::env(PICTURE_BLOCK_LEF)
 read_def $::env(PICTURE_DEF)
 
-save_image -width 2400 $::env(PICTURE_IMAGE)
+set width 2400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PICTURE_IMAGE)

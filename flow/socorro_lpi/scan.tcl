@@ -35,8 +35,8 @@ proc new_cell {master_name name location} {
 
 # ---------------------------------------------------------------- swap
 # Each plain flop becomes the scan flop of the same drive and threshold, under
-# its own name. The synchronizer's flops have an asynchronous reset and no
-# scan twin, so they stay as they are.
+# its own name. The reset synchronizer's flops stay plain, since a chain must
+# not pass through a synchronizer.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_flops  {}
 foreach inst [$block getInsts] {
@@ -44,6 +44,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name  [$inst getName]
+  if {[lsearch -glob $scan_exclude $name] >= 0} {
+    continue
+  }
   set group [$inst getGroup]
   set nets  {}
   foreach pin {D CLK QN} {

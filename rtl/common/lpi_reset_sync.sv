@@ -2,6 +2,10 @@
 // lpi_reset_sync.sv : reset synchronizer with scan bypass
 // ============================================================================
 
+// Both edges of rst_n are synchronized. The design's flops take a synchronous
+// reset, so an output that fell as soon as rst_n fell would reach their data
+// inputs at any time within the cycle.
+
 module lpi_reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -12,14 +16,9 @@ module lpi_reset_sync (
   logic stage_first;
   logic stage_second;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_first  <= 1'b0;
-      stage_second <= 1'b0;
-    end else begin
-      stage_first  <= 1'b1;
-      stage_second <= stage_first;
-    end
+  always_ff @(posedge clk) begin
+    stage_first  <= rst_n;
+    stage_second <= stage_first;
   end
 
   // scan bypass

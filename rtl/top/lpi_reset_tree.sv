@@ -20,9 +20,9 @@ module lpi_reset_tree
     top_reset_n <= rst_sync_n;
   end
 
-  // The handshake outputs towards masters that keep running fall at the first
-  // edge after rst_n falls, from the synchronizer itself, and rise no earlier
-  // than the logic behind them leaves reset.
+  // The handshake outputs towards masters that keep running fall one edge
+  // before the logic behind them takes reset, from the synchronizer itself,
+  // and rise no earlier than that logic leaves reset.
   assign port_reset_n = rst_sync_n & top_reset_n;
 
   // Each partition gets its own pair of stages so that every partition leaves
