@@ -13,7 +13,7 @@ top_views  := build/lpi_part/views/lpi_part_ss.lib build/lpi_part/views/lpi_part
 $(foreach stage,$(top_stages),build/socorro_lpi/$(stage).sum): build/lpi_part/views/lpi_part.lef flow/socorro_lpi/views.tcl
 build/socorro_lpi/place.sum: $(wildcard $(top_views))
 $(foreach stage,cts route finish,build/socorro_lpi/$(stage).sum): $(top_views) flow/socorro_lpi/clock.tcl
-$(foreach stage,pdn place cts route finish,build/socorro_lpi/$(stage).sum): flow/socorro_lpi/figures.tcl
+$(foreach stage,pdn place cts route finish,build/socorro_lpi/$(stage).sum): flow/common/figures.tcl
 
 # ---------------------------------------------------------------- clock tree to final database
 # The rules come from flow.mk, so that a stage reruns when the content of its

@@ -3,11 +3,30 @@
 # ============================================================================
 
 # Each proc prints "STAGE: name value" lines into the stage's log.
+# An input port that drives nothing counts as an endpoint to the timer. It is
+# no path, so it is printed apart as an unread input; sign-off's structure
+# check holds each one to the configuration's list.
 proc report_unconstrained {stage} {
-  with_output_to_variable text {check_setup -unconstrained_endpoints}
-  set count 0
-  regexp {There are (\d+) unconstrained endpoints} $text -> count
-  puts "$stage: unconstrained_endpoints $count"
+  with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+  set endpoints {}
+  set unread {}
+  foreach line [lrange [split $text "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ![llength [[$bterm getNet] getITerms]]} {
+      lappend unread $name
+    } else {
+      lappend endpoints $name
+    }
+  }
+  puts "$stage: unconstrained_endpoints [llength $endpoints]"
+  if {[llength $endpoints]} {
+    puts "$stage: unconstrained endpoint names [lrange $endpoints 0 9]"
+  }
+  puts "$stage: unread_inputs [llength $unread] [join $unread " "]"
 }
 
 proc report_supply {stage} {

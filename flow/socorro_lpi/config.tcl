@@ -153,9 +153,10 @@ set hold_cells          {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}
 set hold_buffer_percent 60
 set hold_margin         2
 
-# Sign-off read the partition's port paths some 8 ps worse than the router's
-# own timer did (another reference pin, more port wire in its extraction), so
-# setup is repaired to 10 ps at every stage.
+# Sign-off read the paths from the west pins into u_part0 and the registers
+# 8 to 13 ps worse than the router's own timer did: its extraction puts the
+# top's reference register later than u_part0's clock pin. Setup is repaired
+# to 20 ps at every stage.
 set setup_margin        20
 
 # On extracted wires the hold margin shrinks to what sign-off needs, since

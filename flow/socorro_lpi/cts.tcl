@@ -9,7 +9,7 @@ source flow/common/rc.tcl
 source flow/common/hooks.tcl
 source flow/common/report.tcl
 source flow/socorro_lpi/clock.tcl
-source flow/socorro_lpi/figures.tcl
+source flow/common/figures.tcl
 
 read_db $build_dir/place.odb
 set db    [ord::get_db]

@@ -99,7 +99,7 @@ foreach obstruction $channel_blocks {
 set_layer_rc -layer M8 -resistance $resistance_m8
 set_layer_rc -layer M9 -resistance $resistance_m9
 
-source flow/socorro_lpi/figures.tcl
+source flow/common/figures.tcl
 report_supply pdn
 
 # ------------------------------------------------------------------- output

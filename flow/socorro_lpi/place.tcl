@@ -46,7 +46,7 @@ check_placement -verbose
 # ---------------------------------------------------------------- reports
 estimate_parasitics -placement
 source flow/common/report.tcl
-source flow/socorro_lpi/figures.tcl
+source flow/common/figures.tcl
 report_stage place
 report_unconstrained place
 

@@ -9,7 +9,7 @@ source flow/common/rc.tcl
 source flow/common/hooks.tcl
 source flow/common/report.tcl
 source flow/socorro_lpi/clock.tcl
-source flow/socorro_lpi/figures.tcl
+source flow/common/figures.tcl
 
 read_db $build_dir/cts.odb
 
@@ -67,10 +67,11 @@ detailed_route \
   -verbose              1
 
 # ---------------------------------------------------------------- hold cells on extracted wires
-# Hold cells put in on estimated wires can end well above their margin once
-# the wires are extracted, on inputs whose setup then misses its margin (up
-# to four cells on reg_write). On every such path they are taken out while
-# the hold check keeps 2 ps over its margin, and the change is routed.
+# Hold cells put in on estimated wires, and some that the routed repair adds,
+# end well above their margin once extracted, on inputs whose setup then
+# misses its margin (up to four cells on reg_write). They are taken off every
+# such path while the hold check keeps 2 ps over its margin, and the change
+# is routed.
 proc driver_pin {pin} {
   foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
     if {[get_property $other direction] eq "output"} {
@@ -113,20 +114,26 @@ proc trim_hold_cells {} {
   return $removed
 }
 
-read_extracted $build_dir/route_detailed.spef
-global_route -start_incremental
-puts "route: hold_cells_removed [trim_hold_cells]"
-detailed_placement
-global_route -end_incremental
-detailed_route \
-  -output_drc           $build_dir/route_drc.rpt \
-  -bottom_routing_layer $route_bottom \
-  -top_routing_layer    $route_top \
-  -verbose              1
+proc trim_and_route {spef} {
+  read_extracted $spef
+  global_route -start_incremental
+  puts "route: hold_cells_removed [trim_hold_cells]"
+  detailed_placement
+  global_route -end_incremental
+  detailed_route \
+    -output_drc           $::build_dir/route_drc.rpt \
+    -bottom_routing_layer $::route_bottom \
+    -top_routing_layer    $::route_top \
+    -verbose              1
+}
 
-# Repairs on the routed design start from extracted wires.
+# The cells that the clock tree stage put in are trimmed before the routed
+# repair, which can then spend its rounds on the paths that remain, and the
+# cells that it puts in are trimmed after it.
+trim_and_route $build_dir/route_detailed.spef
 read_extracted $build_dir/route_trimmed.spef
 tool_hook route_detailed
+trim_and_route $build_dir/route_repaired.spef
 
 set channel [open $build_dir/route_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]
