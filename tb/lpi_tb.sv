@@ -19,7 +19,6 @@ module lpi_tb;
   logic           rst_n;
   real            period_ns = 0.66667;
   realtime        edge_time;
-  realtime        reset_edge_time;
   int             release_cycle;
   int             run_limit = 30000;
 
@@ -204,26 +203,27 @@ module lpi_tb;
   // Interface rules checked in every run
   // ==========================================================================
 
-  // handshake outputs change only at a rising clock edge
-  always @(desc_ready or cpl_ready or reg_ack or core_wvalid)
+  // handshake outputs change only at a rising clock edge, in reset too
+  always @(desc_ready or cpl_ready or reg_ack or core_wvalid or m_axi_arvalid or m_axi_rready)
     if (cycle > 1 && $realtime != edge_time)
       fail($sformatf("a handshake output changed between clock edges at %0t", $realtime));
 
-  // arvalid and rready may also fall with rst_n
-  always @(m_axi_arvalid or m_axi_rready)
-    if (cycle > 1 && $realtime != edge_time && $realtime != reset_edge_time)
-      fail($sformatf("m_axi_arvalid or m_axi_rready changed between clock edges at %0t", $realtime));
-
-  always @(negedge rst_n) begin
-    reset_edge_time = $realtime;
-    if (cycle > 1) begin
+  // Edges are counted from the fall of rst_n, and each output is sampled just
+  // after the edge at which it is due low. The masters check their own
+  // ready and acknowledge.
+  always @(posedge clk) begin
+    if (!rst_n && cycle > 1) begin
       #(0.001);
-      if (m_axi_arvalid !== 1'b0 || m_axi_rready !== 1'b0)
-        fail("m_axi_arvalid or m_axi_rready did not fall with rst_n");
+      if (!rst_n && cycle - reset_cycle >= 2 && (m_axi_arvalid !== 1'b0 || m_axi_rready !== 1'b0))
+        fail($sformatf("m_axi_arvalid %b m_axi_rready %b after edge %0d of reset, due low from edge 2",
+                       m_axi_arvalid, m_axi_rready, cycle - reset_cycle));
+      if (!rst_n && cycle - reset_cycle >= 6 && core_wvalid !== 64'd0)
+        fail($sformatf("core_wvalid 0x%016h after edge %0d of reset, due low from edge 6",
+                       core_wvalid, cycle - reset_cycle));
     end
   end
 
-  // no control output unknown once reset has ended; cores quiet in reset
+  // no control output unknown once reset has ended
   always @(posedge clk) begin
     if (rst_n && cycle > release_cycle) begin
       if ($isunknown({desc_ready, cpl_ready, m_axi_arvalid, m_axi_rready, reg_ack, core_wvalid,
@@ -234,8 +234,6 @@ module lpi_tb;
       if (reg_ack && $isunknown(reg_rdata))
         fail("reg_rdata unknown while reg_ack");
     end
-    if (!rst_n && cycle > reset_cycle + 4 && core_wvalid != 64'd0)
-      fail($sformatf("core_wvalid 0x%016h after the partitions took reset", core_wvalid));
   end
 
   always @(posedge clk)
@@ -989,31 +987,52 @@ module lpi_tb;
         complete(32'hbad0_0000 + 32'(reset_count));
       end
     join
-    core_extra_credit[7] = 1;
-    u_reg.expect_value(REG_ENABLE_LO, 32'hffff_ffff, '1, "ENABLE_LO in the first cycle after reset");
+
+    // A core drives a pulse one edge after it is asked to, so core 7's pulse
+    // is at the pin at the fourth edge after rst_n rises and core 8's at the
+    // sixth. The partition ignores the first and counts the second, which
+    // finds a full count.
+    fork
+      u_reg.expect_value(REG_ENABLE_LO, 32'hffff_ffff, '1, "ENABLE_LO in the first cycle after reset");
+      begin
+        wait_cycles(2);
+        #(period_ns * 0.5);
+        core_extra_credit[7] = 1;
+        wait_cycles(2);
+        #(period_ns * 0.5);
+        core_extra_credit[8] = 1;
+      end
+    join
     for (int i = 0; i < 3; i++)
       void'(send(random_pointer(), test_rng.range(0, MAX_ARG_BYTES), random_mask()));
     wait_delivered();
     wait_completions();
     wait_cycles(10);
-    u_reg.expect_value(REG_ERROR, 32'h10, '1, "ERROR after a completion held through reset");
+    u_reg.expect_value(REG_ERROR, 32'h50, '1, "ERROR after a held completion and a counted pulse");
     u_reg.write(REG_ERROR, 32'h10);
     unbound_completions = 0;
     u_reg.expect_value(REG_LAUNCHES, 32'(launches), '1, "LAUNCHES after reset");
-    u_reg.expect_value(REG_CREDIT_LO, 32'd0, '1, "CREDIT_LO after a pulse while the partition was in reset");
+    u_reg.expect_value(REG_CREDIT_LO, 32'd1 << 8, '1, "CREDIT_LO after pulses at the fourth and sixth edges");
+    u_reg.write(REG_CREDIT_LO, 32'd1 << 8);
   endtask
 
   task automatic run_reset();
     logic [31:0] grids [$];
     core_setup(1, 10, 4);
 
-    // descriptor interface
+    // descriptor interface, shifted an edge at a time until a descriptor is
+    // taken at the third edge of reset, the last one to be discarded
     descriptor_gap_max = 0;
-    for (int i = 0; i < 12; i++)
-      void'(send(random_pointer(), 64));
-    while (launches < 5)
-      @(posedge clk);
-    reset_and_restart(0.3);
+    for (int shift = 0; shift < 4 && u_desc.discarded_at_third == 0; shift++) begin
+      for (int i = 0; i < 12; i++)
+        void'(send(random_pointer(), 64));
+      while (launches < 5)
+        @(posedge clk);
+      wait_cycles(shift);
+      reset_and_restart(0.3);
+    end
+    if (u_desc.discarded_at_third == 0)
+      fail("no descriptor was taken at the third edge of reset");
 
     // completion interface
     completion_policy = 0;
@@ -1591,8 +1610,10 @@ module lpi_tb;
     test_rng       = random_stream(3);
     completion_rng = random_stream(5);
     memory_seed    = 32'(seed_stream(9));
-    reset_edge_time = 0.0;
     bench_reset();
+
+    // rst_n has been low since before the first edge
+    reset_cycle = 0;
     core_setup(1, 0, 0);
     repeat (RESET_CYCLES) @(posedge clk);
     #(period_ns * 0.25);

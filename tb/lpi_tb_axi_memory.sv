@@ -77,7 +77,7 @@ module lpi_tb_axi_memory
       address_waiting = 1'b0;
       arready <= 1'b0;
       rvalid  <= 1'b0;
-      if (cycle > reset_cycle + 1 && (arvalid || rready))
+      if (cycle > reset_cycle + 2 && (arvalid || rready))
         fail($sformatf("AXI arvalid %0d rready %0d during reset", arvalid, rready));
     end else begin
       if (arvalid) begin

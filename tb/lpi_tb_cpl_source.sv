@@ -13,7 +13,7 @@ module lpi_tb_cpl_source
   output logic [31:0]   cpl_grid_id
 );
 
-  bit           reset_before;
+  int           edges_in_reset;
   int           edges_since_reset;
   int           sent;
 
@@ -26,12 +26,12 @@ module lpi_tb_cpl_source
   always @(posedge clk) begin
     completion_t entry;
 
-    if (!rst_n && reset_before && cpl_ready)
-      fail("cpl_ready high during reset");
-    if (rst_n && edges_since_reset < 3 && cpl_ready)
-      fail("cpl_ready high before the reset synchronizer released");
+    edges_in_reset = rst_n ? 0 : edges_in_reset + 1;
+    if (!rst_n && edges_in_reset > 3 && cpl_ready)
+      fail($sformatf("cpl_ready still high after edge %0d of reset", edges_in_reset - 1));
+    if (rst_n && edges_since_reset < 4 && cpl_ready)
+      fail($sformatf("cpl_ready rose at edge %0d after rst_n rose", edges_since_reset));
     edges_since_reset = rst_n ? edges_since_reset + 1 : 0;
-    reset_before      = !rst_n;
 
     if (rst_n)
       completion_policy_step();
@@ -42,7 +42,7 @@ module lpi_tb_cpl_source
       if (rst_n)
         completion_accepted(cpl_grid_id);
       else
-        note("completion taken at the reset edge is discarded");
+        note($sformatf("completion taken at edge %0d of reset is discarded", edges_in_reset));
     end
 
     if (cpl_valid && !cpl_ready)

@@ -16,9 +16,10 @@ module lpi_tb_desc_source
   lpi_tb_random  rng;
   bit            seeded;
   int            gap;
-  bit            reset_before;
+  int            edges_in_reset;
   int            edges_since_reset;
   int            discarded;
+  int            discarded_at_third;
 
   initial begin
     desc_valid = 1'b0;
@@ -34,19 +35,22 @@ module lpi_tb_desc_source
       seeded = 1'b1;
     end
 
-    if (!rst_n && reset_before && desc_ready)
-      fail("desc_ready high during reset");
-    if (rst_n && edges_since_reset < 3 && desc_ready)
-      fail("desc_ready high before the reset synchronizer released");
+    // ready timing at reset
+    edges_in_reset = rst_n ? 0 : edges_in_reset + 1;
+    if (!rst_n && edges_in_reset > 3 && desc_ready)
+      fail($sformatf("desc_ready still high after edge %0d of reset", edges_in_reset - 1));
+    if (rst_n && edges_since_reset < 4 && desc_ready)
+      fail($sformatf("desc_ready rose at edge %0d after rst_n rose", edges_since_reset));
     edges_since_reset = rst_n ? edges_since_reset + 1 : 0;
-    reset_before      = !rst_n;
 
     if (desc_valid && desc_ready) begin
       if (rst_n)
         void'(accept_descriptor(desc_data));
       else begin
         discarded++;
-        note("descriptor taken at the reset edge is discarded");
+        if (edges_in_reset == 3)
+          discarded_at_third++;
+        note($sformatf("descriptor taken at edge %0d of reset is discarded", edges_in_reset));
       end
       gap = rng.range(0, descriptor_gap_max);
     end

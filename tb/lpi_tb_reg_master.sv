@@ -41,7 +41,7 @@ module lpi_tb_reg_master
   int           waited;
   bit           reset_during;
   bit           ack_before;
-  bit           reset_before;
+  int           edges_in_reset;
   int           edges_since_reset;
 
   initial begin
@@ -53,16 +53,16 @@ module lpi_tb_reg_master
 
   // ---------------------------------------------------------------- protocol checks
   always @(posedge clk) begin
-    if (!rst_n && reset_before && reg_ack)
-      fail("reg_ack high during reset");
-    if (rst_n && edges_since_reset < 3 && reg_ack)
-      fail("reg_ack high before the reset synchronizer released");
+    edges_in_reset = rst_n ? 0 : edges_in_reset + 1;
+    if (!rst_n && edges_in_reset > 3 && reg_ack)
+      fail($sformatf("reg_ack still high after edge %0d of reset", edges_in_reset - 1));
+    if (rst_n && edges_since_reset < 4 && reg_ack)
+      fail($sformatf("reg_ack rose at edge %0d after rst_n rose", edges_since_reset));
     if (rst_n && reg_ack && !reg_req)
       fail("reg_ack without a request");
     if (rst_n && reg_ack && ack_before)
       fail("reg_ack high for two cycles");
     edges_since_reset = rst_n ? edges_since_reset + 1 : 0;
-    reset_before      = !rst_n;
     ack_before        = reg_ack && rst_n;
   end
 
