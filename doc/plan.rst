@@ -1043,6 +1043,33 @@ the rule each one guards.
 Three alternative rules of the pipelined lane were also run and failed (the
 models document, section 6.7 to 6.9): credit that counts only the lane word,
 a lag buffer that waits only for the lane register, and a rejoin word sent
-straight to the output register. They are not cases of the model-case run.
-The rules they guard are the credit rule of section 8.4 and the rejoin of
-section 8.2, which the bench's replay run exercises.
+straight to the output register. The bench's model-case run holds them too,
+adapted to a block boundary, since the root sends a block's words with no
+gap.
+
+
+20. RTL freeze
+==============
+
+The RTL is frozen at commit 4395575, the last change to ``rtl/``. A later
+change needs a reason from a report, a review finding or a failing test.
+
+The frozen netlists give the outlines below, with the partition sized so
+that its finished layout stands at the 56% utilization of section 15.2. The
+figures are from the layouts of run 006.
+
+=====================  ==================  ==========  =====================
+Level                  Outline (um)        Area (um2)  Standard cells
+=====================  ==================  ==========  =====================
+``lpi_part``           147.582 x 168.480   24,865      40,685 synthesized,
+                                                       57,782 finished
+``socorro_lpi`` (die)  716.148 x 189.288   135,558     16,265 synthesized,
+                                                       46,710 finished, top
+                                                       alone
+=====================  ==================  ==========  =====================
+
+The partitions stand at x = 103.680, 257.472, 411.264 and 565.056 um and
+y = 17.280 um, with channels of 6.21 um between them. The south band is
+17.28 um tall, wider than the planned 8 um, because its horizontal tracks
+overflowed under ``u_part0`` at 8.64 um (run 004). Rows of about 3.5 um along
+the north and east edges hold the top's port buffers.
