@@ -9,6 +9,8 @@ FINAL_TOP_NETLIST  ?= build/signoff/socorro_lpi/layout/final.v
 FINAL_PART_NETLIST ?= build/signoff/lpi_part/layout/final.v
 TOP_PARASITICS     ?= build/signoff/socorro_lpi/parasitics
 PART_PARASITICS    ?= build/signoff/lpi_part/parasitics
+FINAL_TOP_DEF      ?= build/signoff/socorro_lpi/layout/final.def
+FINAL_PART_DEF     ?= build/signoff/lpi_part/layout/final.def
 TOP_REPORT         ?= build/signoff/socorro_lpi/report.json
 PART_REPORT        ?= build/signoff/lpi_part/report.json
 TOP_SCAN_CHAINS    ?= build/socorro_lpi/scan_chains.txt
@@ -20,7 +22,7 @@ export FLAT_STA_COMMAND
 export SCAN_VERILATOR_COMMAND
 export SCAN_OPENROAD_COMMAND
 
-.PHONY: check-depth check-slvt check-ir flat-timing scan-shift scan-shift-partition
+.PHONY: check-depth check-slvt check-ir flat-timing bus-plan scan-shift scan-shift-partition
 
 # ---------------------------------------------------------------- checks
 check-depth:
@@ -35,6 +37,13 @@ check-ir:
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --top $(FINAL_TOP_NETLIST) --partition $(FINAL_PART_NETLIST) \
 	  --top-parasitics $(TOP_PARASITICS) --partition-parasitics $(PART_PARASITICS) --out build/flat
+
+bus-plan:
+	$(PYTHON) scripts/bus_plan.py --run-timing --top $(FINAL_TOP_NETLIST) --partition $(FINAL_PART_NETLIST) \
+	  --top-def $(FINAL_TOP_DEF) --partition-def $(FINAL_PART_DEF) \
+	  --top-parasitics $(TOP_PARASITICS) --partition-parasitics $(PART_PARASITICS) \
+	  --top-report $(TOP_REPORT) --partition-report $(PART_REPORT) \
+	  --timing build/busplan/timing --json build/busplan/bus_plan.json --doc doc/bus_plan.rst
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --top $(FINAL_TOP_NETLIST) --partition $(FINAL_PART_NETLIST) \
