@@ -44,7 +44,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set name  [$inst getName]
-  if {[lsearch -glob $scan_exclude $name] >= 0} {
+  set excluded 0
+  foreach pattern $scan_exclude {
+    if {[string match $pattern $name]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} {
     continue
   }
   set group [$inst getGroup]

@@ -22,6 +22,21 @@ module lpi_reset_sync (
   end
 
   // scan bypass
-  assign rst_sync_n = scan_mode ? rst_n : stage_second;
+  // The multiplexer is built from kit cells, so that synthesis cannot add a
+  // consensus term from rst_n that case analysis on scan_mode leaves open.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n),
+    .B1 (scan_mode_n),
+    .B2 (stage_second),
+    .Y  (rst_sync_n)
+  );
 
 endmodule
