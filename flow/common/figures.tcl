@@ -10,6 +10,7 @@ proc report_unconstrained {stage} {
   with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
   set endpoints {}
   set unread {}
+  set bounded {}
   foreach line [lrange [split $text "\n"] 1 end] {
     set name [string trim $line]
     if {$name eq ""} {
@@ -18,15 +19,27 @@ proc report_unconstrained {stage} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ![llength [[$bterm getNet] getITerms]]} {
       lappend unread $name
-    } else {
-      lappend endpoints $name
+      continue
     }
+    # The timer lists an endpoint whose only paths start at an unclocked
+    # input even when a set_max_delay bounds them, as on the reset
+    # synchronizer's first stage; such an endpoint is constrained.
+    set pins [get_pins -quiet $name]
+    if {[llength $pins]} {
+      with_output_to_variable path {report_checks -to $pins -format full}
+      if {[string match "*Path Group: path delay*" $path]} {
+        lappend bounded $name
+        continue
+      }
+    }
+    lappend endpoints $name
   }
   puts "$stage: unconstrained_endpoints [llength $endpoints]"
   if {[llength $endpoints]} {
     puts "$stage: unconstrained endpoint names [lrange $endpoints 0 9]"
   }
   puts "$stage: unread_inputs [llength $unread] [join $unread " "]"
+  puts "$stage: max_delay_endpoints [llength $bounded] [join $bounded " "]"
 }
 
 proc report_supply {stage} {
