@@ -14,8 +14,8 @@ equiv_scan_options     := --const scan_en=0 --drop-port 'scan_out*' --bypass-cel
 equiv_lpi_part_options := $(equiv_scan_options)
 
 # The top takes each partition as a black box, compared at its pins. The
-# layout threads the top's own chain segment between the partitions, so their
-# scan inputs differ from the RTL's and both designs tie them low: the
+# layout ends each chain in the top's own segment, so the chain links differ
+# from the RTL's; both designs tie the partitions' scan inputs low, since the
 # partition's own proof holds its outputs free of scan_in while scan_en is low.
 EQUIV_PARTITION_LEF ?= build/lpi_part/views/lpi_part.lef
 
