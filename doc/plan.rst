@@ -1051,7 +1051,7 @@ gap.
 20. RTL freeze
 ==============
 
-The RTL is frozen at commit 4395575, the last change to ``rtl/``. A later
+The RTL is frozen at commit fd981ba, the last change to ``rtl/``. A later
 change needs a reason from a report, a review finding or a failing test.
 
 The frozen netlists give the outlines below, with the partition sized so
@@ -1064,7 +1064,7 @@ Level                  Outline (um)        Area (um2)  Standard cells
 ``lpi_part``           147.582 x 168.480   24,865      40,685 synthesized,
                                                        57,782 finished
 ``socorro_lpi`` (die)  716.148 x 189.288   135,558     16,265 synthesized,
-                                                       46,710 finished, top
+                                                       44,501 finished, top
                                                        alone
 =====================  ==================  ==========  =====================
 
