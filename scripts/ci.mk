@@ -11,6 +11,9 @@ ci_levels := lpi_part socorro_lpi
 # can name its synthesized netlist here instead.
 early_input_lpi_part    ?= build/lpi_part/place.def
 early_input_socorro_lpi ?= build/socorro_lpi/place.def
+
+# The top is judged at every corner, so it needs all of the partition's views.
+early_views_socorro_lpi := $(lpi_part_views)
 EARLY_OPTIONS           ?=
 
 # ---------------------------------------------------------------- flow checks
@@ -36,7 +39,7 @@ build/checks/flow_check_case.txt: scripts/check_flow.py $(wildcard tests/cases/f
 # ---------------------------------------------------------------- targets
 define ci_rules
 .PHONY: early-$(1) flow-check-$(1)
-early-$(1): $$(early_input_$(1))
+early-$(1): $$(early_input_$(1)) $$(early_views_$(1))
 	signoff run signoff/$(1).toml --early $$< --out build/checks/$(1)_early $(EARLY_OPTIONS)
 
 flow-check-$(1): build/checks/flow_check_case.txt

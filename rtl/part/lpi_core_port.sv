@@ -183,7 +183,16 @@ module lpi_core_port
     end
   end
 
+  // Simulation can start from any state, so the checks wait for a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // one source per cycle
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(lane_take && (pop || live)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(lane_take && (pop || live)));
 
 endmodule

@@ -86,7 +86,16 @@ module lpi_mirror
     end
   end
 
+  // Simulation can start from any state, so the checks wait for a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The scheduler keeps reads off the bank that is being written.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (bank_read & bank_write) == '0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) (bank_read & bank_write) == '0);
 
 endmodule

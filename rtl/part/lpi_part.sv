@@ -339,9 +339,18 @@ module lpi_part
       .credit_error   (port_credit_error[p])
     );
 
+  // Simulation can start from any state, so the checks wait for a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
     // A broadcast word taken by the local copy at one edge is on the pins of
     // every live port with credit at the next edge.
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
       local_valid && local_mask[p] && port_live_ready[p]
       |=> core_wvalid[p]
           && core_wdata[p*DATA_W +: DATA_W] == $past(local_data)

@@ -324,19 +324,28 @@ module lpi_replay_sched
   // Checks
   // ==========================================================================
 
+  // Simulation can start from any state, so the checks wait for a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
       active[p] && pointer_valid[p] |-> pointer_rank[p] == block_rank[pointer_slot[p]*SLOT_W +: SLOT_W]);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
       active[p] && pointer_valid[p] |-> pointer_complete[p] == block_complete[pointer_slot[p]]);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
       active[p] && pointer_valid[p] && pointer_complete[p]
       |-> pointer_end[p] == block_last_word[pointer_slot[p]*WORD_W +: WORD_W]);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
       active[p] && !pointer_valid[p] && bc_valid && bc_mask[p] && port_enabled[p] |-> bc_first);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
       rejoin[p] && at_pointer[p] |-> port_lag_empty[p]);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
       grant[p] |-> pointer_slot[p] == grant_slot && pointer_word[p] == grant_word);
   end
 

@@ -178,10 +178,19 @@ module lpi_bcast_root
   end
 
   // ------------------------------------------------------- pipeline check
+  // Simulation can start from any state, so the check waits for a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A staging read that the SRAM takes at edge 0 must sit in the root word
   // register after edge 1, with its own slot and word index.
   read_to_root : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     $past(send_q, 2) |-> (bc_valid_q
                           && (bc_word_q == $past(word_q, 2))
                           && (bc_slot_q == $past(meta_slot[block_q], 2)))
