@@ -1051,7 +1051,7 @@ gap.
 20. RTL freeze
 ==============
 
-The RTL is frozen at the commit that arms the partition checks after reset (run 006), the last change to ``rtl/``. A later
+The RTL is frozen at commit 9658a5f, the last change to ``rtl/``. A later
 change needs a reason from a report, a review finding or a failing test.
 
 The frozen netlists give the outlines below, with the partition sized so
