@@ -18,7 +18,7 @@ status. Layers are given as the share of routed wire length of the bus nets on e
 top between the partition pins and their drivers or loads, and inside the partition between its pins
 and its registers.
 
-The figures come from the layouts ``build/snap3/socorro_lpi`` and ``build/snap2/lpi_part`` as
+The figures come from the layouts ``build/snap4/socorro_lpi`` and ``build/snap2/lpi_part`` as
 exported by their sign-off runs, that is the netlists ``build/signoff/socorro_lpi/layout/final.v``
 and ``build/signoff/lpi_part/layout/final.v``, the DEFs
 ``build/signoff/socorro_lpi/layout/final.def`` and ``build/signoff/lpi_part/layout/final.def``, and
@@ -45,86 +45,86 @@ The long buses are listed below, with slack in ps.
    * - host bus
      - 528
      - none at the top, ``u_pass.out_*`` (528) in each partition
-     - M6 39%, M4 32%, M2 12%, M5 9%, M3 6%, M7 1%
+     - M6 38%, M4 32%, M2 14%, M5 9%, M3 5%, M7 2%
      - M6 51%, M4 40%, M2 7%, M3 2%, M5 1%
      - ``u_part0``, ``u_part1``, ``u_part2``, ``u_part3``
-     - -36.67
-     - 8.28
+     - -19.66
+     - 19.84
    * - broadcast bus
      - 208
      - ``u_bcast_root.bc_*_q`` (208) at the top, ``u_station.out_*`` (208) in each partition
-     - M6 74%, M4 9%, M3 7%, M2 5%, M5 4%, M7 2%
+     - M6 72%, M4 9%, M3 7%, M5 6%, M2 5%, M7 2%
      - M6 53%, M5 22%, M4 12%, M3 9%, M2 4%
      - ``u_part0``, ``u_part1``, ``u_part2``
-     - 115.27
-     - 48.10
+     - 122.89
+     - 55.48
    * - core ports of ``u_part0``
      - 2320
      - none at the top, ``g_port[*].u_port.core_*`` (2304), ``g_port[*].u_port.credit_pulse`` (16) in each partition
-     - M3 49%, M5 38%, M7 6%, M2 4%, M4 3%, M6 <1%
+     - M3 49%, M5 39%, M7 5%, M2 4%, M4 4%, M6 <1%
      - M5 45%, M3 36%, M4 9%, M2 8%, M6 2%
      - none
-     - 75.42
-     - 13.04
+     - 78.80
+     - 17.34
    * - core ports of ``u_part1``
      - 2320
      - none at the top, ``g_port[*].u_port.core_*`` (2304), ``g_port[*].u_port.credit_pulse`` (16) in each partition
-     - M3 48%, M5 40%, M7 4%, M2 4%, M4 4%, M6 <1%
+     - M3 49%, M5 40%, M7 4%, M2 4%, M4 4%, M6 <1%
      - M5 45%, M3 36%, M4 9%, M2 8%, M6 2%
      - none
-     - 84.27
-     - 30.86
+     - 96.32
+     - 30.65
    * - core ports of ``u_part2``
      - 2320
      - none at the top, ``g_port[*].u_port.core_*`` (2304), ``g_port[*].u_port.credit_pulse`` (16) in each partition
-     - M3 47%, M5 36%, M2 7%, M4 5%, M7 5%, M6 <1%
+     - M3 48%, M5 39%, M7 6%, M2 4%, M4 4%, M6 <1%
      - M5 45%, M3 36%, M4 9%, M2 8%, M6 2%
      - none
-     - 82.65
-     - 34.37
+     - 96.03
+     - 30.39
    * - core ports of ``u_part3``
      - 2320
      - none at the top, ``g_port[*].u_port.core_*`` (2304), ``g_port[*].u_port.credit_pulse`` (16) in each partition
-     - M3 46%, M5 35%, M2 9%, M4 7%, M7 4%, M6 <1%
+     - M3 48%, M5 38%, M2 6%, M4 5%, M7 4%, M6 <1%
      - M5 45%, M3 36%, M4 9%, M2 8%, M6 2%
      - none
-     - 69.59
-     - 31.71
+     - 68.00
+     - 29.04
    * - south band of ``u_part0``
      - 89
      - ``u_registers.*_stage_q`` (176), ``u_reset_tree.part_stage_*`` (2) at the top, ``reset`` (1), ``u_regs.enable`` (16), ``u_regs.stat_*`` (72) in each partition
-     - M4 32%, M2 23%, M6 23%, M3 10%, M5 9%, M7 3%
+     - M4 33%, M2 23%, M6 23%, M5 9%, M3 9%, M7 3%
      - M5 65%, M3 27%, M4 5%, M2 3%, M6 1%
      - none
-     - 278.66
-     - 44.53
+     - 261.17
+     - 37.89
    * - south band of ``u_part1``
      - 89
      - ``u_registers.*_stage_q`` (176), ``u_reset_tree.part_stage_*`` (2) at the top, ``reset`` (1), ``u_regs.enable`` (16), ``u_regs.stat_*`` (72) in each partition
-     - M2 36%, M4 35%, M6 23%, M3 4%, M5 3%, M7 1%
+     - M4 37%, M2 33%, M6 23%, M3 4%, M5 2%, M7 <1%
      - M5 65%, M3 27%, M4 5%, M2 3%, M6 1%
      - none
-     - 151.59
-     - 35.11
+     - 151.67
+     - 34.20
    * - south band of ``u_part2``
      - 89
      - ``u_registers.*_stage_q`` (176), ``u_reset_tree.part_stage_*`` (2) at the top, ``reset`` (1), ``u_regs.enable`` (16), ``u_regs.stat_*`` (72) in each partition
-     - M2 39%, M4 36%, M6 20%, M3 3%, M5 2%, M7 <1%
+     - M2 37%, M4 36%, M6 22%, M3 3%, M5 2%, M7 <1%
      - M5 65%, M3 27%, M4 5%, M2 3%, M6 1%
      - none
-     - 128.18
-     - 24.77
+     - 147.17
+     - 29.71
    * - south band of ``u_part3``
      - 89
      - ``u_registers.*_stage_q`` (176), ``u_reset_tree.part_stage_*`` (2) at the top, ``reset`` (1), ``u_regs.enable`` (16), ``u_regs.stat_*`` (72) in each partition
-     - M4 39%, M2 37%, M6 20%, M3 2%, M5 1%, M7 <1%
+     - M4 39%, M2 38%, M6 19%, M3 2%, M5 1%, M7 <1%
      - M5 65%, M3 27%, M4 5%, M2 3%, M6 1%
      - none
-     - 116.50
-     - 22.33
+     - 88.88
+     - 19.81
 
-The host bus misses setup by 36.67 ps at the slow corner, worst from ``pass_in_data[14]`` to
-``u_part0/u_pass.out_data[14]$_DFF_P_/D``.
+The host bus misses setup by 19.66 ps at the slow corner, worst from ``pass_in_data[117]`` to
+``u_part0/u_pass.out_data[117]$_DFF_P_/D``.
 
 2. Not measured
 ===============
