@@ -15,4 +15,8 @@ Run   Level         Stage        WNS        TNS       Hold      Overflow  DRC   
 002   lpi_part      place        -27.3      -44.6     n/a       n/a       n/a    56.2%        LVT port buffers, outline growth
 003   lpi_part      route        +2.3       0         +6.07     0         0      about 56%    scan links by leaf, SRAM clock
 004   socorro_lpi   route        -761       -10,431   +5.0      0         0      19.5% (top)  wider band, chain order, budgets
+005   lpi_part      sign-off     +0         0         +6.3      0         0      55.1%        clock-net names; restarted
+005   socorro_lpi   sign-off     -2.1       -3.2      n/a       0         0      20.3% (top)  synchronous reset synchronizer
+006   lpi_part      sign-off     +0         0         +5.3      0         0      54.5%        open: IR 1.53%, mutants 25/30
+006   socorro_lpi   sign-off     +0         0         +4.5      0         0      19.4% (top)  open: IR 2.25%, flat -19.66 ps
 ====  ============  ===========  =========  ========  ========  ========  =====  ===========  ================================
