@@ -21,14 +21,14 @@ The table holds the specification's targets against the figures measured on
 the layouts of run 006 ([runs/006_signoff.rst](runs/006_signoff.rst)),
 built from commit 25a554e (partition) and fd981ba (top); the frozen RTL of
 commit 9658a5f synthesizes to the same netlists. Timing is at the slow corner for setup and the fast
-corner for hold. Figures marked (flow) come from the layout flow's own timing,
-the others from `signoff` or from the project's own checks named in the table.
+corner for hold. Each figure comes from `signoff` or from the project's own
+check named in its row.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Main clock, setup at SS with OCV | 666.667 ps, 20 ps uncertainty | partition met (worst 0 ps, on a latch that borrows), top met | `signoff` slack, run 006 |
+| Main clock, setup at SS with OCV | 666.667 ps, 20 ps uncertainty | met at both levels (worst 0 ps, on the scan lockup latches, which borrow) | `signoff` slack, run 006 |
 | Hold at FF | 8 ps uncertainty | partition +6.06 ps, top met | `signoff` slack, run 006 |
-| Flat timing across both levels | closes | setup -36.67 ps on the host bus into `u_part0`, other buses met; hold +2.80 ps | `scripts/bus_plan.py`, [doc/bus_plan.rst](doc/bus_plan.rst) |
+| Flat timing across both levels | closes | host bus into `u_part0` misses setup by 19.66 ps; every other bus meets; worst bus hold +17.34 ps (open) | `scripts/bus_plan.py`, [doc/bus_plan.rst](doc/bus_plan.rst) |
 | Modes | func, and shift at 200 MHz | both timed at SS and FF | `signoff` slack |
 | Broadcast latency, staging read to farthest port pin | at most 7 cycles | 7 cycles (6 registers) | `scripts/broadcast_depth.py` on the final netlists |
 | Pass-through bus | exactly 4 cycles | 4 | bench `passthrough_cycles` |
