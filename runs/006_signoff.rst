@@ -52,7 +52,11 @@ clocks          pass, 10 of 10
 gatesim         fail in the whole run, at the first edge of every random
                 start: ``lpi_replay_sched.sv:328: Assertion failed``
 ir              fail: VSS 2.25% (15.7 mV) against 2%; VDD passes
-others          TOP_OTHERS
+others          pass: lock, size, structure, design, equiv, rtl,
+                placement, grid, bench, coverage, mutants, parasitics,
+                electrical, corners, routing, lvs, macros, power, sdc,
+                constrained, exceptions; drc, faults, goals, levels and
+                record had not reported when this record was written
 ==============  ========================================================
 
 The gate-level failure was in the partition's RTL, which gate-level
