@@ -3,15 +3,16 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- partition views
-# Every top stage reads the partition's abstract; placement also times through
-# its views once the partition flow has written them. The clock tree and later
-# stages need the slow and fast views for the partition's insertion delay.
+# Every top stage reads the partition's abstract. Placement times through its
+# slow and fast views, and the clock tree and later stages need them for the
+# partition's insertion delay, so each of these stages waits for them; a stamp
+# that depended on whether a view existed yet would rerun placement later.
 top_stages := floorplan pdn scan place cts route finish
 top_sdc    := constraints/socorro_lpi_func.sdc constraints/lpi_common.sdc
 top_views  := build/lpi_part/views/lpi_part_ss.lib build/lpi_part/views/lpi_part_ff.lib
 
 $(foreach stage,$(top_stages),build/socorro_lpi/$(stage).sum): build/lpi_part/views/lpi_part.lef flow/socorro_lpi/views.tcl
-build/socorro_lpi/place.sum: $(wildcard $(top_views))
+build/socorro_lpi/place.sum: $(top_views)
 $(foreach stage,cts route finish,build/socorro_lpi/$(stage).sum): $(top_views) flow/socorro_lpi/clock.tcl
 $(foreach stage,pdn place cts route finish,build/socorro_lpi/$(stage).sum): flow/common/figures.tcl
 
