@@ -46,17 +46,20 @@ Top level
 ==============  ========================================================
 Check           Result
 ==============  ========================================================
-slack           pass, 36 of 36 items
+slack           pass, 36 of 36 items; setup +15.98 ps, hold +4.54 ps
 crossings       pass, 4 of 4 (the reset fault of run 005 is gone)
 clocks          pass, 10 of 10
 gatesim         fail in the whole run, at the first edge of every random
                 start: ``lpi_replay_sched.sv:328: Assertion failed``
 ir              fail: VSS 2.25% (15.7 mV) against 2%; VDD passes
+drc             pass, on 274 of the die's 1,368 windows
+levels          fail: ``no run of its own has judged this GDS``, since the
+                partition's run did not pass
+record          fails for want of a recorded run
 others          pass: lock, size, structure, design, equiv, rtl,
-                placement, grid, bench, coverage, mutants, parasitics,
-                electrical, corners, routing, lvs, macros, power, sdc,
-                constrained, exceptions; drc, faults, goals, levels and
-                record had not reported when this record was written
+                placement, grid, bench, coverage, mutants, faults, goals,
+                parasitics, electrical, corners, routing, lvs, macros,
+                power (54.23 mW), sdc, constrained, exceptions
 ==============  ========================================================
 
 The gate-level failure was in the partition's RTL, which gate-level

@@ -17,6 +17,6 @@ Run   Level         Stage        WNS        TNS       Hold      Overflow  DRC   
 004   socorro_lpi   route        -761       -10,431   +5.0      0         0      19.5% (top)  wider band, chain order, budgets
 005   lpi_part      sign-off     +0         0         +6.3      0         0      55.1%        clock-net names; restarted
 005   socorro_lpi   sign-off     -2.1       -3.2      n/a       0         0      20.3% (top)  synchronous reset synchronizer
-006   lpi_part      sign-off     +0         0         +5.3      0         0      54.5%        open: IR 1.53%, mutants 25/30
-006   socorro_lpi   sign-off     +0         0         +4.5      0         0      19.4% (top)  open: IR 2.25%, flat -19.66 ps
+006   lpi_part      sign-off     +0         0         +6.06     0         0      54.5%        open: IR 1.53%, mutants 25/30
+006   socorro_lpi   sign-off     +16.0      0         +4.54     0         0      19.4% (top)  open: IR 2.25%, flat -19.66 ps
 ====  ============  ===========  =========  ========  ========  ========  =====  ===========  ================================

@@ -56,8 +56,8 @@ Neither level is signed off. Run 006 judged both levels in full with
   placement, the power grid, routing, LVS (ASAP7 has no LVS deck: the GDS
   is traced to the cells' pins), the bench (12 runs, 128 cycles a block,
   4 cycles on the host bus) and coverage (99.5% of lines, 99.0% of
-  branches). DRC passed at the partition; the top's DRC had not reported
-  when this was written.
+  branches). The top's DRC ran on 274 of its 1,368 windows, as the command
+  samples a large die.
 - **Open:** static IR drop at both levels (partition VSS 1.53% and VDD 1.41%
   against its 1%, top VSS 2.25% against its 2%, so VSS adds to 3.78% against
   the specification's 3%); mutants at the partition level (25 of 30 caught
