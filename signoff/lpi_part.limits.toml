@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 138000
+cells = 82000
 
 [limits]
 ir_drop_pct = 1.0
@@ -23,3 +23,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+[[goal]]
+figure = "die_area_um2"
+max = 24865

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 70000
+cells = 33000
 
 [limits]
 ir_drop_pct = 2.0
@@ -74,3 +74,7 @@ max = 128
 figure = "bench_passthrough_cycles"
 min = 4
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 135560
