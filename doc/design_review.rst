@@ -5,13 +5,14 @@ Socorro-LPI Design Review
 1. Review
 =========
 
-The plan was reviewed before design work by engineers who had no part in it
-and had only the requirements and the plan. They worked concrete cases through
-it, recomputed its budgets and reported faults they could show, each with its
-failing case. A second review of the revised plan found five more cases
-(rows 9 to 13). Row 14 is a change of the replay architecture made while the
-partition RTL was written, and it was checked in the same way. The fixes below
-are part of the specification.
+The plan was reviewed before design work. The review had only the
+requirements and the plan. It worked concrete cases through the plan,
+recomputed its budgets and reported only faults that it could show, each with
+its failing case (rows 1 to 8). A second review of the revised plan, with the
+same inputs, found five more cases (rows 9 to 13). Row 14 is a change of the
+replay architecture made while the partition RTL was written, and it was
+reviewed in the same way. Row 15 was found by sign-off's crossing check on
+the first routed top. The fixes below are part of the specification.
 
 2. Findings
 ===========
@@ -57,10 +58,11 @@ Bench runs are named by their ``test=`` argument.
      - The locked cell ceilings (138,000 and 70,000) are twice the planned
        sizes, so the size check passes a design far above its estimate.
      - medium
-     - None. The ceiling is set at twice each level's estimate because
-       synthesis settings alone move the count by about half. The planned
-       sizes are the project's own figures, set by ``LAG_DEPTH`` and reported
-       from the first synthesis.
+     - None at the time, because synthesis settings alone move the count by
+       about half. The planned sizes are the project's own figures, set by
+       ``LAG_DEPTH`` and reported from the first synthesis. The ceilings now
+       follow the frozen netlists at about twice each level's synthesized
+       count (82,000 and 33,000).
      - cell counts of each synthesis run in ``runs/`` and the README
    * - 4
      - Grid 5 was launched twice with its second block still in staging. The

@@ -5,60 +5,366 @@ Socorro-LPI Integration Notes
 1. Block
 ========
 
-Socorro-LPI is a strip of 700 x 175 um in the middle of the die, one for each
-half. Its ports are listed in the interface specification, and its floorplan
-is given in the specification, section 15. Its pins stand on its edges as
-follows.
+Socorro-LPI is a strip in the middle of the die, one for each half. The top
+region with the launch front end and the staging SRAMs stands at the west end,
+and the four partitions ``u_part0`` to ``u_part3`` follow it to the east above
+a band along the south edge. The AXI4, descriptor, completion, register, scan
+and reset pins face west, the host bus enters on the west edge and leaves on
+the east edge, and the 64 cores abut the north and south edges. The ports and
+their behaviour are given in the interface specification, and the floorplan
+in the specification, section 15 (Floorplan).
 
-=======  =====================================================================
-Edge     Pins
-=======  =====================================================================
-west     ``desc_``, ``cpl_``, ``m_axi_``, ``reg_``, ``pass_in_``, scan and
-         ``rst_n``
-east     ``pass_out_``
-north    ``core_`` ports of local cores 0 to 7 of each partition
-south    ``core_`` ports of local cores 8 to 15 of each partition, and ``clk``
-         near the middle
-=======  =====================================================================
+Every measured figure in these notes names the run it comes from. The
+figures of the layouts are those of run 006, whose record lists what
+sign-off passed and what it left open.
+
+The outline of the strip is listed below, in um from its south-west corner.
+
+====================================  ======================================  =======
+Item                                  Value                                   Run
+====================================  ======================================  =======
+strip outline                         716.148 x 189.288 um, 135,558 um2       006
+partition outline                     147.582 x 168.480 um                    006
+partition origins, x                  103.680, 257.472, 411.264, 565.056 um   006
+partition origins, y                  17.280 um                               006
+channel between partitions            6.21 um                                 006
+south band                            0 to 17.28 um, under the partitions     006
+====================================  ======================================  =======
 
 
-2. Reset
-========
+2. Pin map
+==========
 
-``rst_n`` is asynchronous and active low. It must be asserted together with
-the reset of the AXI4 interconnect and the resets of the 64 cores' write
-ports, and held low for at least 16 cycles with ``clk`` running. The design
-relies on both being reset with it. The interconnect then returns no beat of a
-burst cut by the reset, and the cores hold no words and ignore writes while in
-reset.
+2.1 Edges and layers
+--------------------
 
-The masters of ``desc_``, ``cpl_`` and ``reg_`` may keep running through the
-reset. ``desc_ready``, ``cpl_ready`` and ``reg_ack`` fall at the third clock
-edge after ``rst_n`` falls, and a transfer completed up to that edge is
-discarded. ``m_axi_arvalid`` and ``m_axi_rready`` fall at the second edge and
-``core_wvalid`` at the sixth. The interconnect and the cores must ignore them
-from the assertion of ``rst_n`` until then, as they do while held in reset. ``pass_in_valid`` should be driven to a known value during reset,
-so that ``pass_out_valid`` is known when reset ends.
+The signal pins stand on the edges and layers below. The partitions own M1 to
+M6, the top routes signals on M2 to M7, and M8 and M9 carry power over the
+whole strip.
+
+=====  ======  =====  =========================================================
+Edge   Layer   Pins   Ports
+=====  ======  =====  =========================================================
+west   M4      1,102  ``pass_in_`` (528) and part of ``desc_``, ``cpl_``,
+                      ``m_axi_``, ``reg_``, scan and ``rst_n``
+west   M6      403    the rest of ``desc_``, ``cpl_``, ``m_axi_``, ``reg_`` and
+                      scan
+east   M4      528    ``pass_out_``
+north  M3, M5  4,640  ``core_`` of local cores 0 to 7 of each partition
+south  M3, M5  4,641  ``core_`` of local cores 8 to 15 of each partition, and
+                      ``clk`` on M5
+=====  ======  =====  =========================================================
+
+The counts are those of the layout of run 006.
+
+2.2 West and east edges
+-----------------------
+
+The pins of the west edge stand in the groups below, at heights in um. The
+``pass_out_`` pins on the east edge stand at the heights of the ``pass_in_``
+pins, which are those of the partitions' host-bus pins, so a neighbour on
+either side can line up with them.
+
+==========================================================  ===================  =======
+Ports                                                       y (um)               Run
+==========================================================  ===================  =======
+``reg_`` (``reg_addr[1]`` at 0.780 and ``reg_addr[0]`` at   3.084 to 8.720       006
+188.364, both unused)
+``desc_valid``, ``desc_ready``                              8.848 to 9.232       006
+``scan_in``, ``scan_out``                                   16.524 to 18.192     006
+``pass_in_``, and ``pass_out_`` on the east edge            26.364 to 177.660    006
+``cpl_``                                                    59.628 to 75.408     006
+``scan_en``                                                 68.940               006
+``m_axi_rdata``                                             75.948 to 124.716    006
+``m_axi_rvalid``, ``m_axi_rlast``, ``m_axi_rresp``,         105.516 to 107.280   006
+``m_axi_rready``
+``scan_mode``, ``rst_n``                                    116.624 to 116.652   006
+``m_axi_arvalid``, ``m_axi_arready``                        117.648 to 123.792   006
+``m_axi_arlen``, ``m_axi_araddr``                           126.156 to 135.948   006
+``desc_data``                                               130.192 to 167.312   006
+==========================================================  ===================  =======
+
+2.3 Core ports
+--------------
+
+Each core's 145 pins stand in a span of 8.0 to 8.5 um on M3 and M5, above or
+below its port in the partition. Local core n of ``u_partk`` is core 16k+n.
+The spans of ``u_part0`` are listed below, in um along the edge. Each further
+partition adds 153.792 um.
+
+==========  ======  =====================  =======
+Local core  Edge    x in ``u_part0`` (um)  Run
+==========  ======  =====================  =======
+0           north   110.529 to 119.061     006
+1           north   128.673 to 136.773     006
+2           north   146.565 to 154.593     006
+3           north   164.277 to 172.737     006
+4           north   182.385 to 190.449     006
+5           north   200.313 to 208.377     006
+6           north   217.989 to 226.521     006
+7           north   236.133 to 244.233     006
+8           south   109.521 to 117.981     006
+9           south   125.469 to 133.965     006
+10          south   141.345 to 149.841     006
+11          south   157.257 to 165.285     006
+12          south   189.405 to 197.469     006
+13          south   205.317 to 213.345     006
+14          south   221.229 to 229.329     006
+15          south   237.105 to 245.205     006
+==========  ======  =====================  =======
+
+The gap between local cores 11 and 12 holds each partition's control pins
+inside the strip. Every core port takes 235 ps outside the strip in each
+direction, so the cores' registers must stand close to these pins.
 
 
 3. Clock
 ========
 
-There is one clock, ``clk``, at 666.667 ps in func mode and 5 ns in shift mode.
-Its pin stands near the middle of the south edge, at about x = 350 um, and the
-trunk runs both ways along the strip. Port budgets count from the mean clock
-arrival at the registers, not from the pin, so the integrator's timing must
-use the same reference. The insertion delay to that mean is part of the
-strip's timing model.
+There is one clock, ``clk``, at 666.667 ps in func mode and 5 ns in shift
+mode, with a setup uncertainty of 20 ps and a hold uncertainty of 8 ps in
+both. Its pin stands on the south edge in the channel between ``u_part1`` and
+``u_part2``. The trunk runs both ways along the south band, with a tap under
+each partition's clock pin and the top's branch leaving at the west end of
+the band.
+
+The port budgets count from the mean clock arrival at the strip's registers,
+not from the ``clk`` pin. That mean lies one insertion delay after the pin,
+and the registers on port paths stand close to it. The chip's clock tree
+must therefore deliver ``clk`` to the pin earlier than to the registers of
+the neighbouring blocks by the insertion delay below, at each corner, for the
+budgets to hold on both sides.
+
+=====================================================  ======================  =======
+Item                                                   Value                   Run
+=====================================================  ======================  =======
+``clk`` pin, x on the south edge, layer M5             408.156 um              006
+insertion delay, pin to mean arrival, SS               476.2 ps                006
+insertion delay, pin to mean arrival, TT               359.7 ps                006
+insertion delay, pin to mean arrival, FF               294.5 ps                006
+port registers from the mean, worst, SS (limit 33.3)   18.5 ps                 006
+port registers from the mean, worst, TT                15.3 ps                 006
+port registers from the mean, worst, FF                13.5 ps                 006
+clock skew                                             85.5 ps                 006
+clock pin slew, worst, TT (limit 60)                   32.0 ps                 006
+partition's own insertion delay, SS, TT, FF            273.2, 199.8, 159.0 ps  006
+=====================================================  ======================  =======
+
+The partition's own delay is part of the strip's. The tree is built of LVT
+cells at both levels, so that its balance holds across the corners.
 
 
-4. AXI4 read master
-===================
+4. Reset
+========
+
+``rst_n`` is asynchronous and active low, and it is synchronized inside the
+strip. It must be held low for at least 16 cycles with ``clk`` running, and
+it is timed as a bound of one period from the pin to the synchronizer. In
+scan mode the synchronizer is bypassed and ``rst_n`` drives the reset
+directly.
+
+The AXI4 interconnect and the write ports of the 64 cores must be reset by the
+same ``rst_n``, asserted with it and held as long. The design relies on it.
+The interconnect then returns no beat of a burst cut by the reset, and the
+cores hold no words and ignore writes while in reset. After the release the
+interconnect must be out of reset by the fourth edge after ``rst_n`` rises
+and the cores by the sixth, the first edges at which the logic behind those
+ports works. Each interface behaves as below.
+
+===========  =================================================================
+Interface    Reset behaviour and what the neighbour must do
+===========  =================================================================
+``desc_``    the master may keep running, and a descriptor taken up to the
+             third edge after ``rst_n`` falls is lost and must be sent again
+``cpl_``     as ``desc_``, for completions
+``reg_``     the master may keep running, and an access not acknowledged
+             before the third edge is lost, while a request held through the
+             reset is served as a new one
+``m_axi_``   ``m_axi_arvalid`` and ``m_axi_rready`` fall at the second edge,
+             and the interconnect, in reset, ignores them until then
+``core_``    ``core_wvalid`` falls at the sixth edge, and the cores, in reset,
+             ignore it until then, while credit pulses sampled up to the
+             fourth edge after ``rst_n`` rises are ignored
+``pass_``    not reset, ``pass_out_`` follows ``pass_in_`` 4 cycles later,
+             and ``pass_in_valid`` must be known in the last four cycles of
+             the reset for ``pass_out_valid`` to be known when it ends
+===========  =================================================================
+
+The exact edges are given in the interface specification, section 11 (Reset
+at the ports).
+
+
+5. Scan
+=======
+
+The strip has 16 scan chains of multiplexed scan flip-flops. Shift mode runs
+``clk`` at 5 ns with ``scan_en`` and ``scan_mode`` at 1, and every port takes
+1000 ps outside the strip. In func mode both must be 0, and ``scan_in`` and
+``scan_out`` take 300 ps. All scan ports stand on the west edge.
+
+Chain c runs from ``scan_in[c]`` through one segment in each partition,
+``u_part0`` to ``u_part3``, and back west through a segment of the top's own
+flip-flops in the band and the top region to ``scan_out[c]``. A lockup latch (a
+DLLx1 latch of the kit) stands at each entry into a level, at the start of each
+partition's segment and where the chain comes back into the top, so that clock
+skew between the levels cannot cause a hold race in shift. The chains pass
+their data unchanged, with no inversion from ``scan_in`` to ``scan_out``. The
+two flip-flops of the reset synchronizer stay out of the chains. Clock gates
+take ``scan_en`` on their test enable and pass the clock in shift.
+
+================================================  ====================  =======
+Item                                              Value                 Run
+================================================  ====================  =======
+chains                                            16                    006
+flip-flops per chain                              4,457 to 4,462        006
+lockup latches per chain                          5                     006
+shift mode, worst setup slack, SS                 +2.21 ns              006
+shift mode, worst hold slack, FF                  +4.54 ps              006
+shift simulation through every chain              each passes           006
+================================================  ====================  =======
+
+Only shift mode is timed. The capture cycle and test patterns were not
+produced.
+
+
+6. Power
+========
+
+6.1 Grid and pins
+-----------------
+
+VDD and VSS reach the strip on M9. M8 and M9 carry power only, M7 joins them
+to each partition's supply pins on M6 and to the top's M5 and M6 straps, and
+the top's rows take M1 and M2 rails. The specification plans bumps on a
+50 um pitch over the strip, about 42 sites (14 by 3), in section 17 (Metal
+and power). The layout of run 006 has no bumps of its own and carries the
+straps below.
+
+===========================  =====================================================  =======
+Item                         Value                                                  Run
+===========================  =====================================================  =======
+M9 straps, VDD               1.6 um wide, vertical, x = 26.08 to 701.08 um every    006
+                             25 um
+M9 straps, VSS               1.6 um wide, vertical, x = 13.58 to 713.58 um every    006
+                             25 um
+M8 straps, VDD               1.6 um wide, horizontal, y = 6.38 and 25.28 to 175.28  006
+                             um every 25 um
+M8 straps, VSS               1.6 um wide, horizontal, y = 2.78 and 12.78 to 162.78  006
+                             um every 25 um
+partition supply pins        16 each of VDD and VSS on M6                           006
+===========================  =====================================================  =======
+
+6.2 IR drop
+-----------
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add: 1% inside a partition, counted from its M6 supply pins, and
+2% at the top, counted from the M9 straps. At 0.63 V this is 6.3 mV, 12.6 mV
+and 18.9 mV. The drops measured by sign-off, and their sum from the
+project's IR budget script on the same reports, are listed below.
+
+==========  ======  ===============  ===============  =================================  =======
+Level       Share   VDD              VSS              Worst place                        Run
+==========  ======  ===============  ===============  =================================  =======
+partition   1%      1.41%, 9.86 mV   1.53%, 10.7 mV   near (126.4, 117) um, middle band  006
+top         2%      1.88%, 13.1 mV   2.25%, 15.7 mV   near (50.9, 182) um, north-west    006
+                                                      of the top region
+sum         3%      3.29%, 22.96 mV  3.78%, 26.40 mV                                     006
+==========  ======  ===============  ===============  =================================  =======
+
+Both rails are over their limits at both levels, except the top's VDD, so
+the grid is open. The drop is counted from ideal supplies on the M9 straps,
+so the drop in the package, the bumps and the M9 straps between bumps must be
+budgeted outside the strip.
+
+6.3 Power figures
+-----------------
+
+Sign-off takes the SRAMs' power from the assumed figures below, which are
+the specification's, so power and IR drop are estimates.
+
+=====================================================  ====================  ==============
+Item                                                   Value                 Source
+=====================================================  ====================  ==============
+fakeram_256x128 (4 in each partition), assumed         4 mW each             specification
+fakeram7_256x256 (2 at the top), assumed               7 mW each             specification
+fakeram7_64x256 (1 at the top), assumed                3 mW                  specification
+partition, workload at TT                              69.97 mW, 32.77 mW    run 006
+                                                       of it in the SRAMs
+top, workload at TT, with the partitions as far as     54.23 mW              run 006
+their views give power
+=====================================================  ====================  ==============
+
+The activity comes from the bench's workload run without cell delays, so
+glitch power is left out.
+
+
+7. SRAM timing
+==============
+
+The three SRAM macros have typical timing views only. Sign-off and the flows
+therefore derate their own delays by 10% early and late, in place of the 5%
+of the cells. Every timing figure of a path that starts or ends at an SRAM
+rests on these views and is an estimate. Such paths are the staging SRAM
+reads into the broadcast root, the descriptor queue, and the mirror reads in
+each partition.
+
+
+8. DRC
+======
+
+Sign-off's DRC ran the kit's deck on a sample of each layout's windows, and
+the SRAMs stood in as black boxes with their LEF pins. Markers in rules that
+stock blocks break too are counted and not judged.
+
+===========  ================  ====================  ==========  =======
+Level        Windows checked   Markers judged        Not judged  Run
+===========  ================  ====================  ==========  =======
+top          274 of 1,368      0                     196,898     006
+partition    51 of 255         0                     25,076      006
+===========  ================  ====================  ==========  =======
+
+
+9. Not checked
+==============
+
+The items below were not checked, or were checked only in part, for the
+layouts of run 006.
+
+* DRC outside the sampled windows and inside the SRAMs.
+* LVS by devices. ASAP7 has no LVS deck, so the GDS was traced to the cells'
+  pins, and the SRAMs and, at the top, the partitions only to their pins.
+* Antennas, for which ASAP7 has no rules.
+* Dynamic IR drop and electromigration. The static drop leaves out the
+  package, the bumps and the M9 straps between bumps.
+* SRAM timing and power beyond the typical views and the assumed powers.
+* Reset and clock crossings in shift mode, and the scan capture cycle.
+
+The items below were checked and stayed open in run 006. They stand with
+their figures in the project's list of open sign-off items.
+
+* Static IR drop at both levels (section 6.2).
+* Flat timing across both levels: the host bus from ``pass_in_data`` into
+  ``u_part0``'s station misses setup by 19.66 ps at SS, while each level
+  meets its own budget.
+* Mutants of the partition's own bench draw, 25 of 30 caught against 26.
+* Gate-level simulation of the top in the whole run, which failed on RTL
+  assertions at a random start and passed 24 of 24 when run alone on the
+  same layouts after the fix.
+* The top's check that a passing partition run has judged the partition's
+  GDS.
+
+
+10. Interfaces to neighbours
+============================
+
+10.1 AXI4 read master
+---------------------
 
 The read master has one ID and 512-bit data. It issues INCR bursts of 64-byte
-beats, at most 32 beats long and not across a 4 KB boundary, and reads data
-back in order. The AR signals that are not ports must be tied at the
-interconnect as below.
+beats, at most 32 beats long and not across a 4 KB boundary, keeps one burst
+outstanding and reads data back in order. The AR signals that are not ports
+must be tied at the interconnect as below.
 
 ============  ==================  ============================================
 Signal        Value               Note
@@ -76,82 +382,30 @@ ARREGION      4'b0000             AXI4 default
 A beat answered with SLVERR or DECERR does not stop the design. The block is
 delivered with an error code in its header.
 
-
-5. Host bus
-===========
+10.2 Host bus
+-------------
 
 The 528-bit host bus belongs to the copy engines' team. It enters on the west
 edge, leaves on the east edge, and takes exactly 4 cycles, one register in each
 partition and none at the top. Those registers are in this netlist but have no
-reset, and the design does not read the bus. The ``pass_in_`` and ``pass_out_``
-pins stand at the heights of the partitions' host-bus pins, so a neighbour can
-line up with them. Both take 330 ps outside the strip.
+reset, and the design does not read the bus. Both ends take 330 ps outside the
+strip.
 
-
-6. Core ports
-=============
-
-The cores abut the strip on its north and south edges. Each partition serves
-16 cores, local cores 0 to 7 on the north edge and 8 to 15 on the south edge,
-each row in order of index from west to east in tiles of about 18 um. Core i
-is local core i mod 16 of partition i/16. Each core port takes 235 ps outside
-the strip in each direction.
+10.3 Cores and register port
+----------------------------
 
 A core takes a word in each cycle in which its ``core_wvalid`` bit is high,
 and returns one ``core_credit`` pulse for each word it has consumed. It starts
-with room for 8 words after reset. A pulse with no word outstanding is counted
-as a credit error. The write port has no ready signal.
+with room for 8 words after reset. The write port has no ready signal. The
+register port's master raises ``reg_req`` and holds the request until
+``reg_ack``. The protocols and the register map are given in the interface
+specification, sections 6 (Core write ports and credits), 9 (Register port)
+and 10 (Registers).
 
 
-7. Register port
-================
-
-The register port uses request and acknowledge. The master raises ``reg_req``
-with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until
-``reg_ack``, a one-cycle pulse that comes between the second and the eighth
-edge after the request. ``reg_rdata`` is valid with ``reg_ack``. The next
-request may follow in the cycle after the acknowledge. The register map is
-given in the interface specification, section 10.
-
-
-8. Scan
-=======
-
-The strip has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
-shifted at 5 ns with ``scan_en`` and ``scan_mode`` at 1. In func mode both
-must be 0. ``scan_mode`` bypasses the reset synchronizer, so ``rst_n``
-controls the reset directly during test. Each chain passes the top and then
-the four partitions, with a lockup latch at each entry into a level. The
-scan ports take 1000 ps outside the strip in shift mode.
-
-
-9. Power
-========
-
-The strip is powered on M8 and M9 from bumps on a 50 um pitch. Its static IR
-drop is at most 3% per rail, counted from the bumps, and uses that limit in
-full, 1% inside a partition and 2% at the top. The die's supply up to the
-bumps must be budgeted outside it. The SRAM powers are those of the
-specification, section 17.
-
-
-10. Hand-off views
+11. Hand-off views
 ==================
 
-The Makefile builds the views below from a clean checkout. Figures in them that
-rest on the SRAMs' typical-only timing views are estimates.
-
-================  =============================================================
-View              Content
-================  =============================================================
-GDS               merged layout of the strip, partitions included
-LEF               abstract of the strip, pins and obstructions
-Liberty           timing model of the strip at the slow and fast corners
-netlist           Verilog netlist of both levels
-SPEF              extracted parasitics of both levels
-SDC               constraints of the strip for func and shift modes
-================  =============================================================
-
-The bus plan, with each long bus's stations, layers, feedthroughs and worst
-flat slack from the signed-off layout, is part of the specification, section
-15.6.
+``make views`` gathers the hand-off views of both levels in
+``build/handoff``. Figures in them that rest on the SRAMs' typical-only views
+are estimates (section 7).

@@ -8,12 +8,18 @@ Socorro-LPI Interface Specification
 Socorro-LPI has one clock, ``clk``, and one asynchronous reset, ``rst_n``. All
 transfers happen at a rising edge of ``clk``. A valid/ready transfer takes
 place at an edge at which both signals are high, and the master holds its
-valid signal and data until then. The design's function and the reasons
-for its rules are given in the specification.
+valid signal and data until then. The design's function and the reasons for
+its rules are given in the specification.
 
-Budgets are the external input and output delays in func mode, in ps, counted
-from the mean clock arrival at the registers. In shift mode all ports take
-1000 ps. Each port is driven by BUFx4_ASAP7_75t_R and loaded with 4 fF in both
+Edges are counted from an event, and the first rising edge after it is the
+first edge. An input sampled at edge n is the value it holds just before that
+edge, and an output that rises or falls at edge n changes just after it.
+
+Budgets are the external input and output delays, in ps, counted from the
+mean clock arrival at the registers of the level. The tables give the
+maximum delays in func mode. The minimum delays are 0 unless a table says
+otherwise. In shift mode every port of both levels takes 1000 ps. Every input
+is driven by BUFx4_ASAP7_75t_R and every port is loaded with 4 fF, in both
 modes.
 
 
@@ -24,8 +30,9 @@ modes.
 -------------------------
 
 The clock, reset and scan ports are listed below. ``scan_en`` and
-``scan_mode`` are 0 in func mode and 1 in shift mode, and the scan budgets are
-those of shift mode.
+``scan_mode`` are 0 in func mode and 1 in shift mode. In func mode the scan
+chains are ordinary paths, so ``scan_in`` and ``scan_out`` take the budget
+given here.
 
 =============  =====  ===  =====  ======  ===============================================
 Port           Width  Dir  Edge   Budget  Meaning
@@ -33,11 +40,16 @@ Port           Width  Dir  Edge   Budget  Meaning
 ``clk``        1      in   south          clock, near the middle of the edge
 ``rst_n``      1      in   west   async   reset, active low, held low for at least 16
                                           cycles of a running ``clk``
-``scan_en``    1      in   west   1000    scan shift enable
-``scan_mode``  1      in   west   1000    scan mode, bypasses the reset synchronizer
-``scan_in``    16     in   west   1000    scan chain inputs, bit c for chain c
-``scan_out``   16     out  west   1000    scan chain outputs
+``scan_en``    1      in   west   300     scan shift enable, held 0 in func mode
+``scan_mode``  1      in   west   300     scan mode, bypasses the reset synchronizer,
+                                          held 0 in func mode
+``scan_in``    16     in   west   300     scan chain inputs, bit c for chain c
+``scan_out``   16     out  west   300     scan chain outputs
 =============  =====  ===  =====  ======  ===============================================
+
+``rst_n`` is timed as a bound of one period from the pin to the reset
+synchronizer (666.667 ps in func mode, 5 ns in shift mode) and has no hold
+check.
 
 2.2 Descriptor and completion
 -----------------------------
@@ -71,8 +83,8 @@ Port               Width  Dir  Edge  Budget  Meaning
 ``m_axi_rvalid``   1      in   west  300     read beat valid
 ``m_axi_rready``   1      out  west  300     read beat taken
 ``m_axi_rdata``    512    in   west  300     read data, byte b at bits [8b+7:8b]
-``m_axi_rresp``    2      in   west  300     response, 2'b00 OKAY, 2'b10 SLVERR, 2'b11
-                                             DECERR
+``m_axi_rresp``    2      in   west  300     response, 2'b10 SLVERR and 2'b11 DECERR
+                                             are errors, 2'b00 and 2'b01 are not
 ``m_axi_rlast``    1      in   west  300     last beat of a burst
 =================  =====  ===  ====  ======  ============================================
 
@@ -138,57 +150,117 @@ order of index from west to east.
 3. Partition ports
 ==================
 
+3.1 Port list
+-------------
+
 The partition ``lpi_part`` has the ports below, grouped like the top's. Its
-parameter ``LAG_DEPTH`` (5, from the allowed 1 to 5) sets the lag-buffer depth and does
-not change the ports. Input and output delays are in ps in func mode. The
-derivation of the budgets is given in the specification, section 16.
+parameter ``LAG_DEPTH`` (5, from the allowed 1 to 5) sets the lag-buffer depth
+and does not change the ports. The derivation of the budgets is given in the
+specification, section 16 (Partition port budgets).
 
-==========================  =====  ===  =====  =====  ===================================================
-Port                        Width  Dir  Edge   Delay  Meaning
-==========================  =====  ===  =====  =====  ===================================================
-``clk``                     1      in   south         clock
-``rst_n``                   1      in   south  400    synchronous reset, active low, registered at the pin
-``scan_en``                 1      in   south  1000   scan shift enable, shift mode
-``scan_in``                 16     in   south  1000   chain inputs, shift mode
-``scan_out``                16     out  south  1000   chain outputs, shift mode, tied to 0 in the RTL
-``pass_in_*``               528    in   west   440    host bus from the west, ports as at the top
-``pass_out_*``              528    out  east   380    host bus to the east, one register after
-                                                      ``pass_in_``, no reset
-``bc_in_valid``             1      in   west   380    broadcast word present
-``bc_in_data``              128    in   west   380    broadcast word data
-``bc_in_slot``              3      in   west   380    slot of the block
-``bc_in_version``           4      in   west   380    version of the slot
-``bc_in_word``              7      in   west   380    word index, 0 for the block's first word
-``bc_in_last``              1      in   west   380    last word of the block
-``bc_in_mask``              64     in   west   380    block's core mask, this partition's cores at
-                                                      [15:0], constant over a block
-``bc_out_*``                208    out  east   310    forward copy of ``bc_in_*``, one register
-                                                      later, with ``bc_out_mask`` =
-                                                      {``bc_in_mask[15:0]``, ``bc_in_mask[63:16]``}
-``cfg_enable``              16     in   south  400    enable bit of each local core, a level
-``stat_replay``             16     out  south  400    local core n in replay, a level
-``stat_credit_err``         16     out  south  400    one-cycle pulse for each credit error of
-                                                      local core n
-``stat_drained``            8      out  south  400    slot s drained for the version in
-                                                      ``stat_drained_version``
-``stat_drained_version``    32     out  south  400    bits [4s+3:4s], version of slot s whose last
-                                                      word was received most recently
-``core_wvalid``             16     out  n/s    280    local core n takes a word in this cycle
-``core_wslot``              48     out  n/s    280    slot, 3 bits per core
-``core_wversion``           64     out  n/s    280    version, 4 bits per core
-``core_wword``              112    out  n/s    280    word index, 7 bits per core
-``core_wlast``              16     out  n/s    280    last word of the block
-``core_wdata``              2048   out  n/s    280    word data, 128 bits per core
-``core_credit``             16     in   n/s    280    one credit returned by local core n
-==========================  =====  ===  =====  =====  ===================================================
+==========================  =====  ===  =====  ======  ===================================================
+Port                        Width  Dir  Edge   Budget  Meaning
+==========================  =====  ===  =====  ======  ===================================================
+``clk``                     1      in   south          clock
+``rst_n``                   1      in   south  400     synchronous reset, active low, registered at the pin
+``scan_en``                 1      in   south  400     scan shift enable, held 0 in func mode
+``scan_in``                 16     in   south  400     chain inputs
+``scan_out``                16     out  south  400     chain outputs, tied to 0 in the RTL
+``pass_in_*``               528    in   west   440     host bus from the west, ports as at the top,
+                                                       minimum delay 10
+``pass_out_*``              528    out  east   380     host bus to the east, one register after
+                                                       ``pass_in_``, no reset
+``bc_in_valid``             1      in   west   380     broadcast word present
+``bc_in_data``              128    in   west   380     broadcast word data
+``bc_in_slot``              3      in   west   380     slot of the block
+``bc_in_version``           4      in   west   380     version of the slot
+``bc_in_word``              7      in   west   380     word index, 0 for the block's first word
+``bc_in_last``              1      in   west   380     last word of the block
+``bc_in_mask``              64     in   west   380     block's core mask, this partition's cores at
+                                                       [15:0], constant over a block
+``bc_out_*``                208    out  east   310     forward copy of ``bc_in_*``, one register
+                                                       later, no reset, with ``bc_out_mask`` =
+                                                       {``bc_in_mask[15:0]``, ``bc_in_mask[63:16]``}
+``cfg_enable``              16     in   south  400     enable bit of each local core, a level
+``stat_replay``             16     out  south  400     local core n in replay, a level
+``stat_credit_err``         16     out  south  400     one-cycle pulse for each credit error of
+                                                       local core n
+``stat_drained``            8      out  south  400     slot s drained for the version in
+                                                       ``stat_drained_version``
+``stat_drained_version``    32     out  south  400     bits [4s+3:4s], version of slot s whose last
+                                                       word was received most recently
+``core_wvalid``             16     out  n/s    280     local core n takes a word in this cycle
+``core_wslot``              48     out  n/s    280     slot, 3 bits per core
+``core_wversion``           64     out  n/s    280     version, 4 bits per core
+``core_wword``              112    out  n/s    280     word index, 7 bits per core
+``core_wlast``              16     out  n/s    280     last word of the block
+``core_wdata``              2048   out  n/s    280     word data, 128 bits per core
+``core_credit``             16     in   n/s    280     one credit returned by local core n
+==========================  =====  ===  =====  ======  ===================================================
 
-The core ports are packed by local index as at the top, with local cores 0 to
-7 on the north edge and 8 to 15 on the south edge. All ``stat_`` outputs are
-registers and are 0 after reset. ``u_part0`` takes ``bc_in_`` from the
-broadcast root and ``pass_in_`` from the strip's pins. Each partition's
-``bc_out_`` and ``pass_out_`` drive the next one's inputs. ``u_part3``'s
-``pass_out_`` drives the strip's ``pass_out_``, and its ``bc_out_`` is left
-unconnected.
+The minimum delay of ``bc_in_*`` is 20. The core ports are packed by local
+index as at the top, with local cores 0 to 7 on the north edge and 8 to 15 on
+the south edge. ``u_part0`` takes ``bc_in_`` from the broadcast root and
+``pass_in_`` from the strip's pins. Each partition's ``bc_out_`` and
+``pass_out_`` drive the next one's inputs. ``u_part3``'s ``pass_out_`` drives
+the strip's ``pass_out_``, and its ``bc_out_`` is left unconnected. Local core
+n of ``u_partk`` is core 16k+n of the top. In the RTL the top connects its
+``scan_in`` to ``u_part0`` and ``u_part3``'s ``scan_out`` to its own
+``scan_out``, and the layout flow puts the top's chain segment in between.
+
+3.2 Timing at the partition pins
+--------------------------------
+
+The partition's registers stand at its pins, so the delays below are fixed.
+Inputs are sampled at edge k, and outputs change at the edge given.
+
+==========================================  ==========================================  =======
+Event at edge k                             Output                                      Edge
+==========================================  ==========================================  =======
+``bc_in_*`` sampled                         ``bc_out_*``                                k
+``pass_in_*`` sampled                       ``pass_out_*``                              k
+``bc_in_*`` word for a live port sampled    ``core_w*`` of that port                    k+1
+``cfg_enable`` sampled                      enable register of the ports                k
+``core_credit`` pulse sampled, found at a   ``stat_credit_err`` pulse                   k+1
+full count (section 6.2)
+last word of slot s sampled on ``bc_in_``   ``stat_drained_version`` updated, and       k+2
+                                            ``stat_drained[s]`` high if no port owes
+                                            the slot
+last owed word of slot s put on a port's    ``stat_drained[s]`` high if no other port   k+2
+pins at edge k                              owes the slot
+word 0 of slot s sampled on ``bc_in_``      ``stat_drained[s]`` low                     k+2
+``rst_n`` sampled low                       logic in reset, ``core_wvalid`` and         k+1
+                                            ``stat_*`` 0
+==========================================  ==========================================  =======
+
+A port owes slot s from the edge after it accepts word 0 of a block of the
+slot until the edge after the block's last word is on its pins with
+``core_wvalid`` and ``core_wlast`` high. ``stat_drained[s]`` is high when the
+last word of the slot's latest block has been received and no port owes the
+slot, at the edges the table gives. A port whose enable bit is 0 owes
+nothing. ``stat_replay`` follows the port's replay state
+one edge later.
+
+After ``rst_n`` is sampled high at edge k, the logic works from edge k+1, and
+a ``core_credit`` pulse sampled at edge k or later is counted. During reset
+the enable register of every port is 1, each port holds 8 credits, and the
+lag buffers, owe bits, drained flags and versions are cleared. The stations
+of ``bc_`` and ``pass_`` take no reset. The top clears the broadcast bus by
+resetting its root, so every partition's ``bc_in_valid`` is 0 within three
+edges after the root takes reset, while the partitions are still in reset.
+
+3.3 Rules for the partition's inputs
+------------------------------------
+
+The partition relies on the rules below, which the top meets.
+
+* ``bc_in_`` carries the words of a block in order from word 0, one per
+  cycle, with ``bc_in_last`` on the last word and slot, version and mask
+  constant over the block. The words of one block are not interleaved with
+  those of another.
+* Word 0 of a new version of slot s is sent only after every partition has
+  shown ``stat_drained[s]`` with the slot's previous version.
+* ``scan_en`` is 0 in func mode.
 
 
 4. Descriptor, header and block
@@ -207,11 +279,14 @@ unconnected.
    :end-before: .. end fetch
 
 ``m_axi_arvalid`` stays high with its address and length until
-``m_axi_arready`` is high at an edge. ``m_axi_rready`` may be low in any cycle,
-which happens while the staging buffer cannot take a line. ``m_axi_rlast``
-is expected with the last beat of each burst. The remaining AR signals, ARLOCK,
-ARCACHE, ARPROT, ARQOS and ARREGION, take their AXI4 default values at the
-interconnect.
+``m_axi_arready`` is high at an edge. The design keeps at most one burst
+outstanding. It issues the second burst of a sequence after the last beat of
+the first, and the next descriptor's sequence after the last beat of the one
+before. It ends each burst at the beat with ``m_axi_rlast`` high, which must
+be the burst's last beat. ``m_axi_rready`` may be low in any cycle, which
+happens while the staging buffer cannot take a line. The remaining AR
+signals, ARLOCK, ARCACHE, ARPROT, ARQOS and ARREGION, take their AXI4 default
+values at the interconnect.
 
 
 6. Core write ports and credits
@@ -251,13 +326,15 @@ that cycle. The count follows these rules.
   ``CREDIT_LO`` or ``CREDIT_HI``.
 
 A pulse and a write in one cycle therefore leave the count unchanged. Pulses
-are counted in the same way while the core is disabled, and only reset reloads
-the count. Pulses that arrive while the partition is in reset are ignored.
+are counted in the same way while the core is disabled, and only reset
+reloads the count.
 
-A port may count a pulse one cycle after it is seen at the pin. This changes
-only the outcome of a pulse at a full count followed by a write in the next
-cycle. That pulse is either dropped with the error bit set, leaving a count of
-7 after the write, or counted against the write without an error, leaving 8.
+A port may count a pulse up to two cycles after it is seen at the pin, and it
+may write less often than the count allows. The late count changes only the
+outcome of a pulse at a full count that is followed by a write in one of the
+next two cycles. That pulse is either dropped with the error bit set, leaving
+a count of 7 after the write, or counted against the write without an error,
+leaving 8. The design counts it against the write.
 
 
 7. Core enable
@@ -289,7 +366,7 @@ partition.
 A completion is taken when ``cpl_valid`` and ``cpl_ready`` are high at an
 edge. ``cpl_ready`` may be low in any cycle. The descriptor queue holds 64
 descriptors, and ``desc_ready`` is low while it is full and may be low in other
-cycles.
+cycles. The design takes at most one descriptor in two cycles.
 
 Each accepted descriptor binds one of eight slots under the rules below.
 
@@ -298,6 +375,8 @@ Each accepted descriptor binds one of eight slots under the rules below.
   slot, wrapping at 16, so the first binding of a slot after reset has
   version 0.
 * Fewer slots than ``SLOT_LIMIT`` must be bound for a descriptor to bind one.
+  It also waits for a free staging block and for the fetch and assembly of
+  the block before it to end.
 * A descriptor whose grid ID is bound waits until that slot is released, and
   the descriptors behind it wait as well.
 * Slot s is released only after a completion for its grid has been taken and
@@ -313,9 +392,7 @@ Each accepted descriptor binds one of eight slots under the rules below.
   Software must send a completion only for a launched grid, whose block has
   begun to reach its cores.
 
-The ``LAUNCHES`` register counts descriptors taken on ``desc_``. Status and
-error bits reflect an event within the status delay, which ends 8 cycles after
-the event is seen at a pin.
+The ``LAUNCHES`` register counts descriptors taken on ``desc_``.
 
 
 9. Register port
@@ -327,6 +404,7 @@ The register port follows a request/acknowledge protocol under these rules.
   ``reg_wdata`` and holds all four until it sees ``reg_ack``.
 * ``reg_ack`` is a one-cycle pulse from a register. It rises no earlier than
   the second edge and no later than the eighth edge after ``reg_req`` rises.
+  The design raises it at the second edge.
 * ``reg_rdata`` is valid in the cycle in which ``reg_ack`` is high and is zero
   for a write. In other cycles it has no meaning.
 * After ``reg_ack`` the master lowers ``reg_req`` or presents the next
@@ -342,6 +420,9 @@ The register port follows a request/acknowledge protocol under these rules.
 
 10. Registers
 =============
+
+10.1 Register map
+-----------------
 
 The registers are 32 bits wide and listed below. Bits not named read 0.
 RO registers ignore writes, and a W1C bit is cleared by writing 1 to it.
@@ -380,10 +461,12 @@ Bits     Content
 =======  ==================================================================
 [6:0]    descriptors held at the intake, in the queue SRAM and at the head,
          0 to 64, following each accept and dequeue one cycle late
-[15:8]   slots bound, 0 to 8
-[19:16]  staging blocks complete and not yet sent, 0 to 8
-[20]     fetch busy, from a descriptor's binding until its block is written
-[21]     broadcast busy, while the root is sending a block
+[15:8]   bound slots, bit 8+s set while slot s is bound
+[19:16]  staging blocks whose lines are all written and whose last word has
+         not yet been read for the broadcast, 0 to 8, one cycle late
+[20]     fetch busy, from a descriptor's binding until the header line of its
+         block has been passed to the staging buffer
+[21]     broadcast busy, while the root reads words from the staging buffer
 =======  ==================================================================
 
 The bits of ``ERROR`` are listed below. Bit 6 is the OR of all bits of
@@ -393,7 +476,7 @@ The bits of ``ERROR`` are listed below. Bit 6 is the OR of all bits of
 Bit    Access  Event
 =====  ======  ======================================================
 0      W1C     argument length above 1984
-1      W1C     argument pointer not 4-byte aligned
+1      W1C     argument pointer not 4-byte aligned, length within range
 2      W1C     AXI4 SLVERR response
 3      W1C     AXI4 DECERR response
 4      W1C     completion for a grid ID that is not bound
@@ -401,27 +484,60 @@ Bit    Access  Event
 6      RO      credit error of any core
 =====  ======  ======================================================
 
+10.2 What the registers drive
+-----------------------------
+
+``ENABLE_LO`` and ``ENABLE_HI`` drive the partitions' ``cfg_enable`` pins
+through two register stages, and ``SLOT_LIMIT`` drives the slot allocator. A
+``SLOT_LIMIT`` write governs every binding from the cycle after its
+``reg_ack``. A binding at the edge that ends the ``reg_ack`` cycle may still
+follow the old limit. The partitions' ``stat_replay`` and ``stat_credit_err``
+reach ``REPLAY`` and ``CREDIT`` through two register stages, and
+``stat_drained`` and ``stat_drained_version`` reach the allocator through two.
+
+10.3 When events show
+---------------------
+
+Each status and error bit shows its event no later than given below. The
+status delay ends 8 cycles after the event, and for an event at a pin 8
+cycles after it is seen there.
+
+==========================  ==============================  ===========================================
+Bits                        Event                           Shown
+==========================  ==============================  ===========================================
+``ERROR[0]``, ``ERROR[1]``  the descriptor binds its slot   before word 0 of its block reaches any core
+``ERROR[2]``, ``ERROR[3]``  the error beat is assembled     before word 0 of its block reaches any core
+``ERROR[4]``, ``ERROR[5]``  a completion is taken           within the status delay
+``CREDIT``, ``ERROR[6]``    a pulse at ``core_credit``      within the status delay
+``REPLAY``                  a port enters or leaves replay  within the status delay
+``STATUS``, ``LAUNCHES``    a transfer or internal step     within the status delay
+==========================  ==============================  ===========================================
+
 
 11. Reset at the ports
 ======================
 
 ``rst_n`` must be held low for at least 16 cycles of a running ``clk``. Each
-interface behaves as below at reset. A transfer offered from the first cycle
-after ``rst_n`` rises waits until the logic behind the port has left reset.
+interface behaves as below at reset. Edges are counted from the fall of
+``rst_n`` in the second column and from its rise in the third. A transfer
+offered from the first cycle after ``rst_n`` rises waits until the logic
+behind the port has left reset.
 
 ===========  ==================================================  ==================================================
 Interface    While ``rst_n`` is asserted                         After ``rst_n`` rises
 ===========  ==================================================  ==================================================
-``desc_``    ``desc_ready`` falls at the third edge after        ``desc_ready`` rises no earlier than the fourth
-             ``rst_n`` falls                                     edge
-``cpl_``     ``cpl_ready`` falls at the third edge               ``cpl_ready`` rises no earlier than the fourth
+``desc_``    ``desc_ready`` falls at the third edge, and a       ``desc_ready`` rises no earlier than the fourth
+             descriptor taken up to that edge is discarded       edge
+``cpl_``     ``cpl_ready`` falls at the third edge, and a        ``cpl_ready`` rises no earlier than the fourth
+             completion taken up to that edge is discarded       edge
+``reg_``     ``reg_ack`` is low from the third edge, and an      a request held through reset is served as a new
+             access not yet acknowledged is dropped              one, ``reg_ack`` rising no earlier than the fifth
                                                                  edge
-``reg_``     ``reg_ack`` is low from the third edge              a request held through reset is served as a new
-                                                                 one, no earlier than the fourth edge
 ``m_axi_``   ``m_axi_arvalid`` and ``m_axi_rready`` fall at the  the first address is issued for a descriptor
              second edge                                         taken after reset
-``core_``    ``core_wvalid`` falls at the sixth edge             each port holds 8 credits, and pulses are counted
-                                                                 from the sixth edge
+``core_``    ``core_wvalid`` falls at the sixth edge             each port holds 8 credits, pulses sampled up to
+                                                                 the fourth edge are ignored, and pulses sampled
+                                                                 from the fifth edge on are counted
 ``pass_``    no change, ``pass_out_`` follows ``pass_in_``       no change
 ===========  ==================================================  ==================================================
 
@@ -449,9 +565,10 @@ results are allowed.
      - A completion is matched against the bindings that exist when it is
        processed. One taken while the descriptor for G has not yet left the
        queue finds G unbound, sets ``ERROR[4]`` and is lost, unless an
-       earlier binding of G is still held, to which it then applies. One
-       taken after word 0 of the new block has reached a core applies to the
-       new binding. Between the two, either outcome is allowed.
+       earlier binding of G is still held. It then applies to that binding,
+       or sets ``ERROR[5]`` if that binding's completion was already taken.
+       One taken after word 0 of the new block has reached a core applies to
+       the new binding. Between the two, either outcome is allowed.
    * - Completion arriving before its block is delivered
      - The completion is recorded. The slot stays bound until each core that
        is enabled and named in the mask has received the last word, and the
@@ -459,25 +576,40 @@ results are allowed.
    * - Descriptor with a grid ID that is still bound
      - The descriptor waits at the head of the queue until the slot is
        released, and later descriptors wait behind it. It then binds a slot
-       with the slot's current version, and each block reaches the cores whole and in
-       order.
+       with the slot's current version, and each block reaches the cores
+       whole and in order.
    * - Repeated completion for one grid
      - While the grid is bound, the repeat sets ``ERROR[5]``, also when it
        meets the release of the slot in the same cycle. After the slot has
        been released, it sets ``ERROR[4]``. Either way it is ignored.
+   * - Drained flags of the four partitions for one slot
+     - The partitions may raise ``stat_drained[s]`` in any order and in any
+       cycles. A flag stays high until word 0 of the slot's next version
+       reaches that partition, which cannot happen before the release. The
+       slot is released once, at the first edge at which its completion is
+       recorded and all four flags, after the top's two register stages,
+       show it drained with its current version. A flag that shows another
+       version does not count.
    * - Enable bit set while word 60 of a block reaches the core's partition
      - The core receives nothing of that block and starts at word 0 of the
        next block of its mask.
    * - Enable bit cleared while the core's port is in replay
      - The replay, the lag buffer and the replay words already read for the
-       core are dropped, and ``REPLAY`` shows 0 within the status delay. The
-       core keeps a leading part of the block it was receiving. Slots held
-       only by this core can be released. The credit count is unchanged.
+       core are dropped, and ``REPLAY`` shows 0 within the status delay of
+       the write's ``reg_ack``. The core keeps a leading part of the block it
+       was receiving. Slots held only by this core can be released. The
+       credit count is unchanged.
+   * - Enable bit cleared and set again while replay reads for the core are
+       under way
+     - The core receives nothing until word 0 of the next block of its mask.
    * - Credit pulse and write in the same cycle
      - The count is unchanged.
    * - Credit pulse at a full count
      - The pulse is dropped and sets the core's ``CREDIT`` bit, and with it
-       ``ERROR[6]``. With a write in the next cycle, see section 6.2.
+       ``ERROR[6]``. With a write in one of the next two cycles, see section
+       6.2.
+   * - Credit pulse while the core is disabled
+     - Counted as for an enabled core.
    * - Replay read and mirror write on the same mirror SRAM
      - The write takes the cycle. The scheduler issues no read on that SRAM
        in that cycle, and serves another wanted word or waits.
@@ -485,10 +617,13 @@ results are allowed.
      - Cannot occur. A word is read only after its write is complete, and an
        address is written again only with a new version of its slot, which is
        bound only after all ports have written the old one.
+   * - Two ports in replay wanting the same word in the same cycle
+     - One read serves both, and both take the word in the same cycle.
    * - Staging read and half-line write on the same SRAM
      - The read takes the cycle and the half-line waits in its holding
        register. The two do not address one row.
-   * - W1C write and an error event on the same bit in the same cycle
+   * - W1C write and an error or credit event on the same bit in the same
+       cycle
      - The bit stays set. An event seen at a pin within the status delay
        before the write's ``reg_ack`` may therefore remain set.
    * - Write of 1 to ``ERROR[6]``
@@ -497,6 +632,9 @@ results are allowed.
      - No slot is released early. Bound slots are released by the normal
        rule, and no slot is bound until fewer slots are bound than the new
        limit.
+   * - ``SLOT_LIMIT`` written while a descriptor is about to bind
+     - A binding at the edge that ends the write's ``reg_ack`` cycle follows
+       the old or the new limit. Later bindings follow the new one.
    * - Register read of a value that changes during the access
      - The value of one cycle between the request and ``reg_ack`` is
        returned, as section 9 gives.
@@ -516,13 +654,18 @@ results are allowed.
    * - Reset against core writes in flight
      - Writes stop at the sixth edge. The cores are in reset and ignore
        them. No block is resumed after reset.
+   * - Reset against credit pulses
+     - Every port returns to 8 credits. Pulses sampled up to the fourth edge
+       after ``rst_n`` rises are ignored.
    * - Reset against the host bus
      - None. ``pass_out_`` repeats ``pass_in_`` 4 cycles later throughout.
    * - AXI4 error on some beats of a block
-     - All beats are assembled with its data as received. The header carries
-       code 3 or 4 of the first error beat, field 7 holds the full length,
-       and each kind of error seen sets its ``ERROR`` bit. The block is
-       delivered and binds its slot as usual.
+     - All beats are assembled with their data as received. The header
+       carries code 3 or 4 of the first error beat, field 7 holds the full
+       length, and each kind of error seen sets its ``ERROR`` bit. The block
+       is delivered and binds its slot as usual.
+   * - Length above 1984 and a misaligned pointer in one descriptor
+     - Code 1 in the header and ``ERROR[0]`` alone.
    * - Descriptor arriving while the queue is full
      - ``desc_ready`` is low, and the master holds the descriptor until an
        entry frees. Nothing is lost or reordered.
