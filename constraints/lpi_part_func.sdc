@@ -17,14 +17,19 @@ source [file join [file dirname [info script]] lpi_common.sdc]
 set outside [at_mean_arrival clk]
 
 # ---------------------------------------------------------------- host bus station
+# Both buses come from registers on clk, through at least a port buffer and
+# the channel: the west partition's station, or for u_part0 the top's input
+# buffer and 100 um of wire (the top's broadcast root for bc_in_). Their
+# earliest arrival is set to what that path gives at least, so that the
+# partition pads its inputs for hold no more than the top leaves it to.
 set_input_delay  {*}$outside -max 440 [get_ports pass_in_*]
-set_input_delay  {*}$outside -min 0   [get_ports pass_in_*]
+set_input_delay  {*}$outside -min 10  [get_ports pass_in_*]
 set_output_delay {*}$outside -max 380 [get_ports pass_out_*]
 set_output_delay {*}$outside -min 0   [get_ports pass_out_*]
 
 # ---------------------------------------------------------------- broadcast station
 set_input_delay  {*}$outside -max 380 [get_ports bc_in_*]
-set_input_delay  {*}$outside -min 0   [get_ports bc_in_*]
+set_input_delay  {*}$outside -min 20  [get_ports bc_in_*]
 set_output_delay {*}$outside -max 310 [get_ports bc_out_*]
 set_output_delay {*}$outside -min 0   [get_ports bc_out_*]
 

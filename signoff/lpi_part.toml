@@ -44,16 +44,17 @@ reason = "scan flip-flops, lockup latches and chains are added by the layout flo
 
 # ---------------------------------------------------------- port budgets
 # The partition's own budgets, set in the specification from the floorplan.
+# The buses' earliest arrivals are those of the registers that drive them.
 [[timing.port]]
 name      = ["pass_in_*", "pass_out_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.440]
+input_ns  = [0.010, 0.440]
 output_ns = [0.0, 0.380]
 
 [[timing.port]]
 name      = ["bc_in_*", "bc_out_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.380]
+input_ns  = [0.020, 0.380]
 output_ns = [0.0, 0.310]
 
 [[timing.port]]
@@ -67,6 +68,16 @@ name      = ["rst_n", "cfg_*", "stat_*", "scan_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["pass_in_*"]
+modes     = ["shift"]
+input_ns  = [0.010, 1.0]
+
+[[timing.port]]
+name      = ["bc_in_*"]
+modes     = ["shift"]
+input_ns  = [0.020, 1.0]
 
 [[timing.port]]
 name      = ["*"]

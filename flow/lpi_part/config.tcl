@@ -38,14 +38,18 @@ set pass_pin_layer   M4
 set bus_pin_step     2
 
 # ---------------------------------------------------------------- power grid
+# Run 006 dropped 10.7 mV where hold buffers crowd the east mirror channel:
+# the current ran up to 5.4 um along 0.12 um M5 straps to the nearest M6
+# strap. Wider M5 and an M6 pin every 5.4 um cut that path's resistance by
+# ten, which the plan's power section derives.
 set rail_width       0.018
-set strap5_width     0.12
-set strap5_spacing   0.072
+set strap5_width     0.312
+set strap5_spacing   0.096
 set strap5_pitch     5.4
 set strap5_offset    0.3
 set strap6_width     0.288
 set strap6_spacing   0.096
-set strap6_pitch     10.8
+set strap6_pitch     5.4
 set strap6_offset    0.513
 
 # ---------------------------------------------------------------- scan
@@ -60,6 +64,7 @@ set scan_bin         12.0
 # After the clock tree, flops are regrouped by clock leaf within windows of
 # this many places along each chain.
 set scan_window      48
+set scan_end_prefix  scan_end_
 
 # ---------------------------------------------------------------- placement
 # The platform's list, plus the flops without a scan twin.
@@ -71,12 +76,12 @@ set place_density    0.65
 set port_buffer      BUFx3_ASAP7_75t_L
 
 # ---------------------------------------------------------------- clock tree
-# LVT buffers keep the insertion delay, and with it the spread between
-# corners, short without spending the SLVT share. The skew limit keeps the
-# port registers within the 33 ps (5 percent of the period) of the mean clock
-# arrival that sign-off allows them.
-set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root        BUFx16f_ASAP7_75t_L
+# SLVT buffers keep the insertion delay short, which the derate on every
+# path across the levels pays for; the tree holds about a thousand cells.
+# The skew limit keeps the port registers within the 33 ps (5 percent of the
+# period) of the mean clock arrival that sign-off allows them.
+set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root        BUFx16f_ASAP7_75t_SL
 set clock_skew_limit  25.0
 set sram_clock_lift   2
 set sram_clock_buffer BUFx8_ASAP7_75t_L
