@@ -76,3 +76,11 @@ build/floorplan_case.txt: tests/cases/floorplan_clock_north.def flow/lpi_part/co
 
 .PHONY: check-floorplan
 check-floorplan: build/floorplan_case.txt build/lpi_part/floorplan_check.txt build/socorro_lpi/floorplan_check.txt
+
+# ---------------------------------------------------------------- bump feed points
+# Sign-off feeds the top's supply nets at its bumps. The points are written
+# from the power grid and committed, so that sign-off reads them as settings.
+.PHONY: bump-sources
+bump-sources: build/socorro_lpi/pdn.def flow/socorro_lpi/config.tcl scripts/bump_sources.py
+	python3 scripts/bump_sources.py --config flow/socorro_lpi/config.tcl --def build/socorro_lpi/pdn.def \
+	  --out signoff/socorro_lpi_bumps.toml

@@ -2,14 +2,16 @@
 # socorro_lpi.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/socorro_lpi.limits.toml"
+# The bumps' feed points are generated from the power grid (make bump-sources).
+include = ["signoff/socorro_lpi.limits.toml", "signoff/socorro_lpi_bumps.toml"]
 design  = "design.json"
 patience = 3
 
 # A run may judge saved copies of the layouts with -D top=FOLDER -D part=FOLDER.
 [vars]
-top  = "build/socorro_lpi"
-part = "build/lpi_part"
+top         = "build/socorro_lpi"
+part        = "build/lpi_part"
+part_report = "build/signoff/lpi_part/report.json"
 
 [files]
 synth = "$top/synth.v"
@@ -43,6 +45,7 @@ name = "lpi_part"
 lef  = "$part/views/lpi_part.lef"
 gds  = "$part/final.gds"
 lib  = { slow = "$part/views/lpi_part_ss.lib", typical = "$part/views/lpi_part_tt.lib", fast = "$part/views/lpi_part_ff.lib" }
+report = "$part_report"
 
 # ---------------------------------------------------------- port budgets
 # The scan ports are timed in functional mode too, since the chains pass

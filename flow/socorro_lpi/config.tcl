@@ -74,22 +74,29 @@ set clock_port          clk
 set clock_pin_layer     M5
 
 # ---------------------------------------------------------------- power grid
-# Straps as {width spacing pitch offset}. M8 and M9 carry each rail every
-# 25 um, so that every other strap runs under a row or column of that rail's
-# bumps on their 50 um pitch (VSS from 12.5 um, VDD from 25 um, in x and y).
+# Straps as {width spacing pitch offset}. The bumps stand on a staggered
+# array: each rail's on a 50 um square grid, VSS 25 um off VDD in x and y,
+# with 16 um pads. M8 and M9 carry power only, so both rails run on them
+# every 6.25 um in straps of 1.8 um (the kit allows 2 um at most), and every
+# pad covers two or three straps of its rail. M7 then carries current no
+# more than 3.1 um to an M8 strap, where run 006 lost 15.7 mV along 18 um.
 set rail_width          0.018
 set rail_pitch          0.54
 set strap5              {0.12  0.072 5.4  0.300}
 set strap6              {0.288 0.096 5.4  0.513}
 set strap7              {0.544 0.544 10.8 2.0}
 set strap7_partition    {0.544 0.544 2.7  1.0}
-set strap8              {1.6   10.9  25.0 12.5}
-set strap8_band         {1.6   2.0   50.0 2.5}
-set strap9              {1.6   10.9  25.0 12.5}
+set strap8              {1.8   1.325 6.25 1.0}
+set strap9              {1.8   1.325 6.25 1.0}
 set cut_pitch_m6_m7     0.078
-set cut_pitch_m8_m9     0.114
+set cut_pitch_m8_m9     0.342
 set resistance_m8       8.4e-3
 set resistance_m9       8.9e-3
+
+set bump_pitch          50.0
+set bump_pad            16.0
+set bump_origin_vdd     {33.074 19.644}
+set bump_origin_vss     {8.074 44.644}
 
 # ---------------------------------------------------------------- scan
 set scan_chains         16
@@ -99,6 +106,11 @@ set scan_bin            12.0
 set lockup_master       DLLx1_ASAP7_75t_R
 set scan_buffer         BUFx4_ASAP7_75t_R
 set scan_inverter       INVx2_ASAP7_75t_R
+
+# After the clock tree, flops are regrouped by clock leaf within windows of
+# this many places along each chain.
+set scan_window         48
+set scan_end_prefix     scan_top_end_
 
 # ---------------------------------------------------------------- placement
 set dont_use            {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}

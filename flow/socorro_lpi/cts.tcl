@@ -302,6 +302,9 @@ foreach net [lsearch -all -inline $trunk_nets clock_trunk_*] {
   assign_ndr -ndr $trunk_rule -net $net
 }
 
+# ---------------------------------------------------------------- scan order by clock leaf
+source flow/common/scan_order.tcl
+
 # ---------------------------------------------------------------- repair
 # Port budgets follow the built tree, so the constraints are read again.
 set clock_tree_built 1

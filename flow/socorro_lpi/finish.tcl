@@ -44,6 +44,7 @@ close $channel
 
 # Every switching port needs a buffer of its own; hold repair may have made
 # it a delay cell.
+# A port on a partition pin has the partition's own port buffer behind it.
 set bare {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -51,7 +52,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(BUF|HB)} $master] && $master ne $partition_master} {
       lappend bare [$bterm getName]
       break
     }

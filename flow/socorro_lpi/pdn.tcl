@@ -31,11 +31,6 @@ add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitc
 lassign $strap8 width spacing pitch offset
 add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset \
   -extend_to_boundary
-# The band's M7 straps end under the partitions, below the first M8 strap, so
-# one more M8 pair runs along the band.
-lassign $strap8_band width spacing pitch offset
-add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset \
-  -number_of_straps 1 -extend_to_boundary
 lassign $strap9 width spacing pitch offset
 add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset \
   -extend_to_boundary
