@@ -9,6 +9,7 @@ SHELL         := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/socorro_lpi.mk
+include flow/views.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/ci.mk
@@ -62,19 +63,12 @@ test: model-tests bench mutants
 	$(MAKE) flow-checks early equiv
 
 # ---------------------------------------------------------------- hand-off views
-# GDS, netlist, SPEF and SDC of each level, and the partition's abstract and
-# timing views, gathered under build/handoff.
-HANDOFF := build/handoff
-
+# GDS, LEF, Liberty at each corner, netlist, SPEF at each corner and the SDC
+# of each mode of both levels, gathered under build/handoff and each checked
+# to load (flow/views.mk).
 .PHONY: views
-views: layout lpi_part-views
-	@mkdir -p $(HANDOFF)/lpi_part $(HANDOFF)/socorro_lpi
-	cp build/lpi_part/final.gds build/lpi_part/final.v build/lpi_part/final.spef $(HANDOFF)/lpi_part/
-	cp $(lpi_part_views) $(HANDOFF)/lpi_part/
-	cp constraints/lpi_part_func.sdc constraints/lpi_part_shift.sdc constraints/lpi_common.sdc $(HANDOFF)/lpi_part/
-	cp build/socorro_lpi/final.gds build/socorro_lpi/final.v build/socorro_lpi/final.spef $(HANDOFF)/socorro_lpi/
-	cp constraints/socorro_lpi_func.sdc constraints/socorro_lpi_shift.sdc constraints/lpi_common.sdc $(HANDOFF)/socorro_lpi/
-	@ls -l $(HANDOFF)/*
+views: $(handoff_targets)
+	@echo "views: $(words $(filter %.txt,$(handoff_targets))) checks passed, hand-off in $(HANDOFF)"
 
 # ---------------------------------------------------------------- sign-off
 # From a clean build: both levels to GDS, the partition's sign-off, then the
@@ -96,10 +90,13 @@ signoff-socorro_lpi:
 own-checks: check-depth check-slvt check-ir flat-timing scan-shift check-floorplan
 
 # ---------------------------------------------------------------- README picture
-# The small picture in the README, from the top's final layout.
+# The small pictures in the README, from the final layouts. The top's picture
+# draws the partition's cells inside each partition.
 .PHONY: readme-picture
-readme-picture: build/socorro_lpi/final.def build/lpi_part/views/lpi_part.lef
+readme-picture: build/socorro_lpi/final.def build/lpi_part/views/lpi_part.lef build/lpi_part/final.def
 	@mkdir -p doc/images
 	PICTURE_DEF=build/socorro_lpi/final.def PICTURE_BLOCK_LEF=build/lpi_part/views/lpi_part.lef \
-	  PICTURE_IMAGE=doc/images/socorro_lpi.png PICTURE_WIDTH=1000 \
+	  PICTURE_BLOCK_DEF=build/lpi_part/final.def PICTURE_IMAGE=doc/images/socorro_lpi.png PICTURE_WIDTH=1000 \
 	  $(PICTURE) flow/socorro_lpi/picture.tcl > build/socorro_lpi/readme_picture.log 2>&1
+	PICTURE_DEF=build/lpi_part/final.def PICTURE_IMAGE=doc/images/lpi_part.png PICTURE_WIDTH=1000 \
+	  $(PICTURE) flow/common/picture.tcl > build/lpi_part/readme_picture.log 2>&1

@@ -13,4 +13,27 @@ foreach macro {fakeram_256x128 fakeram7_256x256 fakeram7_64x256} {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 1600 $::env(PICTURE_IMAGE)
+# ---------------------------------------------------------------- view
+# Cells and macros only, as the supply grid, fillers, taps and wires would
+# cover them. The detailed view is on because the viewer otherwise leaves out
+# every cell smaller than a pixel, which at these widths is nearly all of them.
+set hidden {
+  Nets/Power
+  Nets/Ground
+  {Instances/Physical/Fill cell}
+  Instances/Physical/Welltap
+  Instances/Physical/Endcap
+  {Shape Types/Routing/Segments}
+  {Shape Types/Routing/Vias}
+  Misc/Instances/Names
+}
+set options [list -display_option {{Misc/Detailed view} true}]
+foreach control $hidden {
+  lappend options -display_option [list $control false]
+}
+
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE_IMAGE)
