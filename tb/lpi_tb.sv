@@ -668,7 +668,74 @@ module lpi_tb;
     void'(send(random_pointer(), MAX_ARG_BYTES));
     wait_delivered();
     check_distance(blocks[epoch_base + first], '1, 24, 6);
+
+    // replay at a block end, with the slot's previous block ending at the pointer
+    end_sweep(6);
     finish_run('0);
+  endtask
+
+  // A port in replay reads the last word of its block in the cycle after
+  // that word reached the station, while the slot's previous block ended
+  // at the word the port reads then. A block without completion holds
+  // slot 0, so both blocks take slot 1, the lowest free one.
+  localparam int END_STALL = 20;
+
+  task automatic end_trial(int port, int reference, int previous_end, output int reached);
+    int          first;
+    logic [31:0] previous;
+    logic [31:0] replayed;
+    lpi_tb_block block;
+    previous = send(random_pointer(), 16 * (previous_end - HEADER_WORDS + 1));
+    wait_seen(previous);
+    complete(previous);
+    wait_delivered();
+    wait_completions();
+    wait_cycles(40);
+
+    first    = blocks.size() - epoch_base;
+    replayed = send(random_pointer(), MAX_ARG_BYTES);
+    set_stall(port, first, 16, END_STALL);
+    wait_seen(replayed);
+    complete(replayed);
+    wait_delivered();
+    wait_completions();
+    wait_cycles(40);
+    block = find_grid(replayed);
+    if (find_grid(previous).slot != 3'd1 || block.slot != 3'd1)
+      fail($sformatf("blocks took slots %0d and %0d with only slot 0 bound, expected slot 1 for both",
+                     find_grid(previous).slot, block.slot));
+
+    // The replay lane is three cycles longer than the live path, so the
+    // port takes the word it read in the cycle after the last word's
+    // arrival four cycles after the reference took the last word.
+    reached = block.words - 1 - (block.finish[port] - block.finish[reference] - 4);
+  endtask
+
+  task automatic end_sweep(int port);
+    logic [31:0] holder;
+    int          target;
+    int          reached;
+    string       seen;
+    core_setup(0, 0, 0);
+    wait_delivered();
+    wait_completions();
+    wait_cycles(40);
+    completion_policy = 0;
+    holder = send(random_pointer(), 0);
+    wait_seen(holder);
+    if (find_grid(holder).slot != 3'd0)
+      fail($sformatf("a block took slot %0d with every slot free", find_grid(holder).slot));
+
+    end_trial(port, port + 4, HEADER_WORDS - 1, target);
+    seen = $sformatf("%0d", target);
+    for (int offset = -1; offset <= 1; offset++) begin
+      end_trial(port, port + 4, target + offset, reached);
+      seen = {seen, $sformatf(" %0d:%0d", target + offset, reached)};
+    end
+    complete(holder);
+    wait_completions();
+    completion_policy = 1;
+    note($sformatf("port %0d read word (previous end:word) %s after its block's last word", port, seen));
   endtask
 
   // ---------------------------------------------------------------- errors
@@ -951,6 +1018,27 @@ module lpi_tb;
     for (int i = 1; i < 4; i++)
       if (!find_grid(grids[i]).done_mask[33])
         fail($sformatf("core 33 did not take grid 0x%08h with the credits returned while disabled", grids[i]));
+
+    // clear with words in the lag buffer; after the set, the first block
+    // excludes the core, which then takes nothing until its next own block
+    grids.delete();
+    wait_core_idle(1);
+    core_dead[1] = 1'b1;
+    grids.push_back(send(random_pointer(), MAX_ARG_BYTES));
+    wait_word(1, grids[0], 7);
+    wait_cycles(20);
+    u_reg.expect_value(REG_REPLAY_LO, 32'd1 << 1, 32'd1 << 1, "core 1 in replay behind a full lag buffer");
+    u_reg.write(REG_ENABLE_LO, ~(32'd1 << 1));
+    core_dead[1] = 1'b0;
+    wait_broadcast_idle();
+    wait_core_idle(1);
+    u_reg.write(REG_ENABLE_LO, 32'hffff_ffff);
+    wait_cycles(ENABLE_WINDOW);
+    grids.push_back(send(random_pointer(), 300, ~(64'd1 << 1)));
+    grids.push_back(send(random_pointer(), 300));
+    wait_delivered();
+    if (!find_grid(grids[2]).done_mask[1])
+      fail($sformatf("core 1 did not take grid 0x%08h after its enable was set", grids[2]));
 
     // an extra credit pulse at a full count sets the core's credit error
     wait_cycles(20);
