@@ -84,7 +84,7 @@ set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_S
 set clock_root        BUFx16f_ASAP7_75t_SL
 set clock_skew_limit  25.0
 set sram_clock_lift   2
-set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_buffer BUFx8_ASAP7_75t_SL
 
 # ---------------------------------------------------------------- timing repair
 # The hold margin covers the 4 to 6 ps that flat timing across the levels

@@ -129,15 +129,15 @@ set constant_ports      {scan_mode}
 # every trunk_step um and a tap under each partition's clk pin. Pads of
 # delay_buffer in front of the taps balance the top's registers against the
 # partitions' own insertion delay, to within half the delay of one pad. The
-# tree is built of LVT cells, as the partition's is, so that the balance found
-# at the slow corner holds at the fast one too: with SLVT cells the top's tree
-# came out 95 ps late against the partitions at the fast corner.
-set trunk_buffer        BUFx16f_ASAP7_75t_L
-set tap_buffer          BUFx12f_ASAP7_75t_L
-set partition_tap       BUFx6f_ASAP7_75t_L
-set tree_root           BUFx16f_ASAP7_75t_L
-set tree_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set delay_buffer        BUFx2_ASAP7_75t_R
+# tree is built of SLVT cells, as the partition's is, so that the balance
+# found at the slow corner holds at the fast one too: an LVT top against an
+# SLVT partition put the partitions' registers 49 ps late at the fast corner.
+set trunk_buffer        BUFx16f_ASAP7_75t_SL
+set tap_buffer          BUFx12f_ASAP7_75t_SL
+set partition_tap       BUFx6f_ASAP7_75t_SL
+set tree_root           BUFx16f_ASAP7_75t_SL
+set tree_buffers        {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set delay_buffer        BUFx2_ASAP7_75t_SL
 set trunk_step          150.0
 set trunk_rule          clock_trunk
 set clock_skew_limit    20.0
@@ -153,7 +153,7 @@ set partition_lag       {40 30 30 0}
 
 # SRAM clock buffers hang on the top's tree where the SRAM takes its edge
 # sram_lead ps before its registers.
-set sram_clock_buffer   BUFx6f_ASAP7_75t_L
+set sram_clock_buffer   BUFx6f_ASAP7_75t_SL
 set sram_buffer_delay   20
 set sram_lead           30
 set sram_reach          200.0

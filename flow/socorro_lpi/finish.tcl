@@ -44,7 +44,6 @@ close $channel
 
 # Every switching port needs a buffer of its own; hold repair may have made
 # it a delay cell.
-# A port on a partition pin has the partition's own port buffer behind it.
 set bare {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -52,8 +51,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {![regexp {^(BUF|HB)} $master] && $master ne $partition_master} {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
       lappend bare [$bterm getName]
       break
     }

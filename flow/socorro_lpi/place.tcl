@@ -35,35 +35,6 @@ foreach region [$block getRegions] {
 estimate_parasitics -placement
 buffer_ports -inputs -buffer_cell $input_buffer
 buffer_ports -outputs -buffer_cell $output_buffer
-
-# An output that a partition pin drives is left to the partition's own port
-# buffer, which reaches the edge through a few microns of wire. A second
-# buffer at the top would add a cell and its delay to every core port bit.
-set feedthrough_buffers {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} {
-    continue
-  }
-  set buffer {}
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-    }
-  }
-  if {$buffer eq {} || [[$buffer getMaster] getName] ne $output_buffer} {
-    continue
-  }
-  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $partition_master} {
-      lappend feedthrough_buffers [$buffer getName]
-    }
-  }
-}
-if {![llength $feedthrough_buffers]} {
-  error "place: no output buffer stands behind a partition pin"
-}
-remove_buffers {*}$feedthrough_buffers
-puts "place: [llength $feedthrough_buffers] output buffers behind partition pins removed"
 repair_design
 global_connect
 
