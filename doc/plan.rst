@@ -49,11 +49,11 @@ partition  slot tracker            per slot and version, whether a port still
                                    owes words
 =========  ======================  ==============================================  ==============
 
-The lag-buffer depth ``LAG_DEPTH`` of ``lpi_part`` is the sizing parameter.
-It was planned at 4, with 1 to 5 allowed, and is set from the first synthesis
-to bring the partition nearest its planned size. Trial synthesis gave the
-counts below, all short of the planned 69,000, so ``LAG_DEPTH`` is 5. The top
-level does not override it.
+The lag-buffer depth ``LAG_DEPTH`` of ``lpi_part`` is the sizing parameter,
+with 1 to 5 allowed. Trial synthesis gave the counts below, all well short of
+the partition size first estimated, so ``LAG_DEPTH`` is 5, the top of the
+range. The top level does not override it. The sizes and outlines of
+section 15 are taken from the frozen netlists at this depth.
 
 =========  ==============  ==========
 Depth      Cells           Registers
@@ -720,34 +720,41 @@ integrated clock-gating cells behind ``lpi_clock_gate``.
 15.1 Strip
 ----------
 
-The strip is 700 um long and 175 um tall. From west to east it holds the top
-region and ``u_part0`` to ``u_part3``, above a top-level band along the south
-edge. The regions are placed as below, in um from the strip's south-west
-corner.
+The strip is 716.148 um long and 189.288 um tall, 135,558 um\ :sup:`2`. From
+west to east it holds the top region and ``u_part0`` to ``u_part3``, above a
+top-level band along the south edge. The regions are placed as below, in um
+from the strip's south-west corner.
 
-==============  ==========  ========
-Region          x           y
-==============  ==========  ========
-top region      0 to 95     0 to 175
-``u_part0``     101 to 246  8 to 173
-``u_part1``     252 to 397  8 to 173
-``u_part2``     403 to 548  8 to 173
-``u_part3``     554 to 699  8 to 173
-south band      95 to 700   0 to 8
-==============  ==========  ========
+==============  ==================  ==================
+Region          x                   y
+==============  ==================  ==================
+top region      0 to 96.120         0 to 189.288
+``u_part0``     103.680 to 251.262  17.280 to 185.760
+``u_part1``     257.472 to 405.054  17.280 to 185.760
+``u_part2``     411.264 to 558.846  17.280 to 185.760
+``u_part3``     565.056 to 712.638  17.280 to 185.760
+south band      96.120 to 716.148   0 to 17.280
+==============  ==================  ==================
 
-The length is made up of the 95 um top region, four partitions of 145 um and
-25 um left over. That gives a plain channel of 6 um west of each partition,
-within the specification's limit of 12 um, and 1 um at the east edge for the
-``pass_out_`` pins. The height is the 165 um partition, the 8 um band and 2 um
-at the north edge for the top's ``core_`` pins.
+The partition origins sit on a grid of 1.728 by 8.64 um, on which the tracks
+of every routing layer line up, so the partitions' pins stay on the top's
+tracks. The top region is 95.04 um wide inside a 1.08 um die margin. Each
+partition is placed 6 um east of the top region or of the partition before
+it, rounded up to the grid. That leaves 7.56 um west of ``u_part0`` and
+channels of 6.21 um between the partitions, within the specification's limit
+of 12 um. East of ``u_part3`` a 0.27 um halo, 2.16 um of rows for the
+``pass_out_`` port buffers and the die margin add 3.51 um.
+
+The height is the 17.28 um band, the 168.48 um partition and 3.528 um above
+it, which hold a halo, 2.16 um of rows for the buffers of the north
+``core_`` pins and the die margin.
 
 15.2 Partition size
 -------------------
 
-The partition size follows from its cell count at 56% utilization, defined as
-standard-cell area over core area less the SRAM footprints. The cell figures
-below are estimates, to be replaced from the first synthesis.
+The partition outline follows from the standard-cell area of its synthesized
+netlist at 56% utilization, defined as standard-cell area over core area less
+the SRAM footprints. The floorplan script derives it as below.
 
 .. list-table::
    :header-rows: 1
@@ -755,33 +762,54 @@ below are estimates, to be replaced from the first synthesis.
 
    * - Item
      - Value
-   * - cells (estimate)
-     - 69,000
-   * - mean cell area (estimate, about a fifth of the cells are scan
-       flip-flops of 0.36 um\ :sup:`2`)
-     - 0.149 um\ :sup:`2`
-   * - standard-cell area
-     - 10,280 um\ :sup:`2`
+   * - synthesized netlist, 40,702 cells
+     - 7,302 um\ :sup:`2`
+   * - growth as each flip-flop becomes a scan flip-flop
+     - 1,185 um\ :sup:`2`
+   * - growth in layout by port buffers, clock tree, hold buffers and
+       repair, 17%
+     - 1,443 um\ :sup:`2`
+   * - standard-cell area when finished
+     - 9,929 um\ :sup:`2`
    * - area at 56%
-     - 18,360 um\ :sup:`2`
+     - 17,731 um\ :sup:`2`
    * - four fakeram_256x128 of 16.72 x 84.0 um
      - 5,618 um\ :sup:`2`
    * - core area needed
-     - 23,980 um\ :sup:`2`
-   * - chosen outline, 145 x 165 um
-     - 23,925 um\ :sup:`2`, 56.2%
+     - 23,349 um\ :sup:`2`
+   * - core at an aspect of 165 to 145, the width on the 0.054 um site grid
+       and the height on a 2.16 um grid of whole rows and M4 tracks
+     - 143.262 x 164.160 um, 23,518 um\ :sup:`2`
+   * - outline with a 2.16 um margin
+     - 147.582 x 168.480 um, 24,865 um\ :sup:`2`
 
-Sign-off's utilization figure counts the SRAMs as cells and reads about 66%
-for the same layout.
+The pin rows and the SRAM band alone would fit in about 123 x 147 um, so the
+cell area sets the outline. The finished layout of run 006 holds 9,762
+um\ :sup:`2` of standard cells, 54.5% of the core outside the SRAMs.
+Sign-off's utilization figure counts the SRAMs as cells and reads 65.8% for
+the same layout.
+
+The cell counts of both levels are listed below. The cell ceilings of
+section 18 are about twice the synthesized counts, rounded up to the
+thousand.
+
+===============  ===========  =====================  ===============
+Level            Synthesized  Synthesized, less      Finished,
+                 cells        buffers and tie cells  run 006
+===============  ===========  =====================  ===============
+``lpi_part``     40,702       40,685                 57,782
+``socorro_lpi``  16,265       16,263                 44,501
+===============  ===========  =====================  ===============
 
 15.3 Partition layout
 ---------------------
 
 The 16 core ports stand in two rows of eight tiles, local cores 0 to 7 along
 the north edge and 8 to 15 along the south edge, in order of index from west to
-east. Each tile is about 18 um wide, with the port's logic under its pins.
+east. Each tile is 16 to 18 um wide, with the port's logic under its pins. The
+south row leaves a 16 um gap at its middle for the control pins.
 
-The middle band is about 89 um tall, the 84 um of the mirror SRAMs and their
+The middle band is 88 um tall, the 84 um of the mirror SRAMs and their
 halos, and leaves rows of about 38 um for the tiles. It holds the four mirror
 SRAMs as two facing pairs, each pair with its multiplexers between the two
 SRAMs. The stations, the mirror control, the replay scheduler and the fan-out
@@ -789,28 +817,31 @@ drivers sit between the pairs. The broadcast word and the replay lane leave
 there side by side and reach all 16 output registers in one cycle.
 
 The host-bus and broadcast pins stand at equal heights on the west and east
-edges, on M4 in the port rows and on M6 across the middle band, where the SRAMs
-block M1 to M4. The buses thus run straight through each partition and line
-up across the channels. The ``clk``, ``rst_n``, scan, ``cfg_enable`` and
-``stat_`` pins stand on the south edge, facing the band.
+edges, so the buses run straight through each partition and line up across
+the channels. The broadcast pins are on M6 across the middle band, where the
+SRAMs block M1 to M4, and the host-bus pins on M4, half in the port rows north
+of the band and half south of it. The core pins alternate between M5 and M3.
+The ``clk``, ``rst_n``, scan, ``cfg_enable`` and ``stat_`` pins stand in the
+gap on the south edge, facing the band, on M5 and M3 as well.
 
 15.4 Top region
 ---------------
 
 The two staging SRAMs (fakeram7_256x256, 33.25 x 84.0 um) are stacked at the
-east side of the top region, from x = 61.75 to 95, with their pins facing west
-and ``u_stage_hi`` above ``u_stage_lo``. The column is 168 um tall and leaves
-7 um at the south edge, where the band continues west. The descriptor SRAM
-(fakeram7_64x256, 33.25 x 46.8 um) stands near the west edge with its pins
-facing east, towards the intake logic. The fetch unit, the assembler, the
-allocator, the registers and the root fill the 25 um between the two SRAM
-columns and the space around the descriptor SRAM. The root word register
-stands at the staging SRAM pins. The root's outputs and the host bus cross the
-staging column on M6, about 40 um from the root to ``u_part0``.
+east side of the top region, from x = 62.856 to 96.106, with their pins facing
+west and ``u_stage_hi`` above ``u_stage_lo``. The column is 168.96 um tall and
+stands on 10.8 um of band rows at the south edge, so the band continues west
+under it. The descriptor SRAM (fakeram7_64x256, 33.25 x 46.8 um) stands near
+the north-west corner with its pins facing east, towards the intake logic. The
+fetch unit, the assembler, the allocator, the registers and the root fill the
+space between the two SRAM columns and around the descriptor SRAM. The root
+word register stands at the staging SRAM pins. The root's outputs and the host
+bus cross the staging column on M6, about 40 um from the root to ``u_part0``.
 
-At the same mean cell area the top's 35,000 cells (estimate) need
-5,220 um\ :sup:`2`. The region has 9,480 um\ :sup:`2` outside its SRAMs, which
-they fill to 55%.
+The region has about 10,640 um\ :sup:`2` outside its SRAMs. The top's
+synthesized netlist takes 2,817 um\ :sup:`2`, and its finished layout
+5,116 um\ :sup:`2`, part of which stands in the band and in the rows above and
+east of the partitions.
 
 The ``pass_in_`` pins on the west edge and the ``pass_out_`` pins on the east
 edge stand at the heights of the partitions' host-bus pins. The ``desc_`` and
@@ -821,50 +852,84 @@ tiles.
 15.5 South band
 ---------------
 
-The band runs under the partitions from x = 95 to the east edge. It carries the
-clock trunk, the partition resets, the scan hops and ``scan_en``, and each
-partition's ``cfg_enable`` and ``stat_`` lines. None of these can cross a
-partition at the top level, because the partitions own M1 to M6 and the top
-has only M7 above them. The top passes ``cfg_enable`` and ``stat_`` through two
-register stages each way, and each partition reset through two registers, and
-places these registers in the band. At its busiest cut, under ``u_part0``,
-about 300 lines run along the band: the status and enables of three partitions
-(264), their resets, 16 scan hops and 16 chain returns, ``scan_en`` and the
-clock. M2, M4 and M6 offer about 510 tracks in 8 um. The south core ports cross
-the band on the vertical layers.
+The band runs under the partitions from x = 96.12 to the east edge. It
+carries the clock trunk, the partition resets, the scan hops and ``scan_en``,
+and each partition's ``cfg_enable`` and ``stat_`` lines. None of these can
+cross a partition at the top level, because the partitions own M1 to M6 and
+the top has only M7 above them. The top passes ``cfg_enable`` and ``stat_``
+through two register stages each way, and each partition reset through two
+registers. These registers stand in two stations for each partition, at one
+and two thirds of the way from the top region to the partition's pins.
+
+At its busiest cut, under ``u_part0``, about 300 lines run along the band:
+the status and enables of three partitions (264), their resets, 16 scan hops
+and 16 chain returns, ``scan_en`` and the clock. The band was first planned
+8 um tall, but at 8.64 um its horizontal tracks overflowed under ``u_part0``,
+where these lines meet two stations and the port buffers of ``u_part0``'s
+south pins (run 004). It is therefore 17.28 um tall, two steps of the
+partition grid, and M2, M4 and M6 offer about 1,110 tracks in it. The south
+core ports cross the band on the vertical layers.
 
 15.6 Bus plan
 -------------
 
-The long buses are planned as below. Their worst flat slack will be taken from
-the signed-off layout, which does not exist yet.
+The long buses are planned as below. Stations are the registers on a bus path,
+counted once for each bit and stage. Pin layers are those of the bus's pins on
+the die edge at the top and on the partition's edge. A bus named for each
+partition is planned alike for ``u_part0`` to ``u_part3``. Cycles count the
+registers that a bit passes at both levels, except that the broadcast bus is
+counted as in section 7.2, from the staging SRAM read to the edge at which the
+cores of ``u_part3`` take the word. The worst flat slack of each bus in the
+signed-off layout is reported in the bus plan document generated from it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 8 24 24 20
+   :widths: 18 7 15 15 9 9 14 13
 
    * - Bus
      - Width
-     - Stations
-     - Layers
+     - Stations at the top
+     - Stations in each partition
+     - Pin layers at the top
+     - Pin layers in the partition
      - Feedthroughs
+     - Cycles
    * - host bus, ``pass_in_`` to ``pass_out_``
      - 528
-     - one in each partition, none at the top
-     - M6 over the staging column, M4 and M6 through the partitions
-     - ``u_part0`` to ``u_part3``
-   * - broadcast, ``bc_``
-     - 208
-     - root word register, one in each partition
-     - as the host bus
-     - ``u_part0`` to ``u_part2``
-   * - ``cfg_enable``, ``stat_`` and reset of one partition
-     - 89
-     - two at the top each way
-     - M2, M4 and M6 in the band
      - none
+     - 528
+     - M4
+     - M4
+     - ``u_part0`` to ``u_part3``
+     - exactly 4
+   * - broadcast bus, ``bc_``
+     - 208
+     - 208, the root word register
+     - 208, the forward copy
+     - none
+     - M6
+     - ``u_part0`` to ``u_part2``
+     - at most 7
+   * - core ports of each partition, ``core_``
+     - 2,320
+     - none
+     - 2,320, the output registers and the credit input registers
+     - M3 and M5
+     - M3 and M5
+     - none
+     - 1
+   * - south band of each partition, ``cfg_enable``, ``stat_`` and ``rst_n``
+     - 89
+     - 178, two stages each way
+     - 89, the input and status registers
+     - none
+     - M3 and M5
+     - none
+     - 3 each way
 
-``u_part3``'s ``bc_out_`` ports are left unconnected.
+``u_part3``'s ``bc_out_`` ports are left unconnected. The top's ``pass_`` and
+``core_`` pins take the layer of the partition pin that they face, and the
+broadcast and south-band lines have no pin at the top.
 
 
 16. Partition port budgets
@@ -926,27 +991,73 @@ port buffers and the 5% derate over about 480 ps of clock latency exceeded by
 17. Metal and power
 ===================
 
-The partitions use M1 to M6. Their grid has M1 rails and M5 and M6 straps, the
-supply pins are on M6, and signals route on M2 to M6. The top routes signals
-on M2 to M7 and joins the partitions' supply pins with M7 straps. M8 and M9
-carry power only, fed from bumps on a 50 um pitch over the strip, which gives
-about 42 bump sites (14 by 3).
-
-The static IR-drop limit of 3% per rail is shared between the levels, because
-their drops add. At 0.63 V it is 18.9 mV, split as below.
+The partitions use M1 to M6 and the top M1 to M7 for signals. M8 and M9
+carry power only. The static IR-drop limit of 3% per rail is shared between
+the levels, because their drops add. Sign-off solves the drop at the typical
+corner's 0.7 V, so 1% is 7 mV. The SRAMs count at full load.
 
 ==========  =====  =======  ===================================================
 Level       Share  Drop     SRAM power at full load
 ==========  =====  =======  ===================================================
-partition   1%     6.3 mV   4 mW for each fakeram_256x128, 16 mW per partition
-top         2%     12.6 mV  7 mW for each fakeram7_256x256, 3 mW for the
+partition   1%     7 mV     4 mW for each fakeram_256x128, 16 mW per partition
+top         2%     14 mV    7 mW for each fakeram7_256x256, 3 mW for the
                             fakeram7_64x256
 ==========  =====  =======  ===================================================
 
 The top takes the larger share because it carries the current of all four
-partitions from the bumps through M9, M8 and M7. The cells' power will come
-from the activity of the sustained workload run.
+partitions from the bumps through M9, M8 and M7. The cells' power comes from
+the activity of the sustained workload run, about 70 mW per partition and
+54 mW at the top (run 006), so each rail carries about 0.48 A.
 
+17.1 Bumps
+----------
+
+The strip is fed from a staggered bump array. Each rail's bumps stand on a
+50 um square grid, VDD from (33.074, 19.644) um and VSS from (8.074, 44.644)
+um, so the two rails' grids are 25 um apart in x and y. Pads are 16 um wide.
+The strip holds 56 VDD and 45 VSS bumps, about 9 and 11 mA each. Sign-off
+feeds each rail at three points along every M9 strap under each of its pads
+(``signoff/socorro_lpi_bumps.toml``, written by ``make bump-sources``).
+
+17.2 Straps
+-----------
+
+The straps of each level are listed below as width, spacing between the VDD
+and VSS strap of a pair, and pitch of the pairs, in um.
+
+==========  =====  ===========================  ============================
+Level       Layer  Straps                       Purpose
+==========  =====  ===========================  ============================
+partition   M1     0.018 rails on every row     cells
+partition   M5     0.312, 0.096, 5.4            rails to M6, over the SRAMs'
+                                                M4 bars
+partition   M6     0.288, 0.096, 5.4            supply pins
+top         M5     0.12, 0.072, 5.4             top region and band
+top         M6     0.288, 0.096, 5.4            top region and band
+top         M7     0.544, 0.544, 10.8           top region and band
+top         M7     0.544, 0.544, 2.7            over the partitions, onto
+                                                their M6 pins
+top         M8     1.8, 1.325, 6.25             mesh under the bumps
+top         M9     1.8, 1.325, 6.25             mesh under the bumps
+==========  =====  ===========================  ============================
+
+The widths follow from where the drop builds up. Current that enters a strap
+from the layer above at points a distance L apart, and leaves it evenly along
+the way, drops I L R / (8 w) at the middle, for a strap of width w, sheet
+resistance R (0.463 ohm per square on M5, 0.401 on M7 to M9 in sign-off's
+extraction) and current I between the points. In run 006 the partition's
+worst drop (10.7 mV) sat in the east mirror channel, where hold buffers
+crowd, and came from 0.12 um M5 straps fed by M6 every 10.8 um. M5 of
+0.312 um fed every 5.4 um gives a tenth of that term. At the top, run 006
+lost 15.7 mV in the north-west corner, 18 um along M7 from the last M8 strap
+(each rail had an M8 and M9 strap every 25 um). With both rails every
+6.25 um on M8 and M9, M7 carries current at most 3.1 um, and the mesh spreads
+each bump's current over two or three straps in each direction. The kit
+allows M8 and M9 at most 2 um wide and wants 1 um between wide straps, which
+sets 1.8 um straps 1.325 um apart.
+
+Vias between M6 and M7 stand 0.078 um apart and between M8 and M9 0.342 um
+apart, since pdngen's default arrays break the kit's cut spacing there.
 
 18. Targets
 ===========
@@ -979,8 +1090,10 @@ partition utilization           56%
 channels between partitions     at most 12 um
 SLVT cells                      at most 35% of the cells of each level
 static IR drop                  at most 3% per rail
-cells                           about 69,000 per partition and 35,000 at the top
-                                (estimates)
+cells                           at most 82,000 per partition and 33,000 at the
+                                top
+die area                        at most 24,865 um\ :sup:`2` per partition and
+                                135,560 um\ :sup:`2` for the strip
 ==============================  ================================================
 
 
@@ -1054,22 +1167,5 @@ gap.
 The RTL is frozen at commit 9658a5f, the last change to ``rtl/``. A later
 change needs a reason from a report, a review finding or a failing test.
 
-The frozen netlists give the outlines below, with the partition sized so
-that its finished layout stands at the 56% utilization of section 15.2. The
-figures are from the layouts of run 006.
-
-=====================  ==================  ==========  =====================
-Level                  Outline (um)        Area (um2)  Standard cells
-=====================  ==================  ==========  =====================
-``lpi_part``           147.582 x 168.480   24,865      40,685 synthesized,
-                                                       57,782 finished
-``socorro_lpi`` (die)  716.148 x 189.288   135,558     16,265 synthesized,
-                                                       44,501 finished, top
-                                                       alone
-=====================  ==================  ==========  =====================
-
-The partitions stand at x = 103.680, 257.472, 411.264 and 565.056 um and
-y = 17.280 um, with channels of 6.21 um between them. The south band is
-17.28 um tall, wider than the planned 8 um, because its horizontal tracks
-overflowed under ``u_part0`` at 8.64 um (run 004). Rows of about 3.5 um along
-the north and east edges hold the top's port buffers.
+The sizes and outlines of section 15 are those of the frozen netlists and of
+the layouts of run 006.

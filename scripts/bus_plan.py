@@ -14,12 +14,16 @@ import textwrap
 import time
 from collections import defaultdict
 
+import broadcast_depth
+import verilog_netlist
+
 PARTITION_CELL = "lpi_part"
 PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
 SCRIPT_DIRECTORY = os.path.dirname(os.path.abspath(__file__))
 TIMING_SCRIPT = os.path.join(SCRIPT_DIRECTORY, "bus_timing.tcl")
 DEFAULT_COMMAND = "sta -no_splash -threads 2 -exit"
 SPEF_NAMES = {"slow": "SS", "fast": "FF"}
+MAXIMUM_DEPTH = 16
 
 # Output pins of the ASAP7 cells and SRAM views that the netlists use
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
@@ -231,19 +235,28 @@ def chain_back(netlist, net, nets):
                 stations.append(end[1])
             break
         stations.append(end[1])
+        if len(stations) > MAXIMUM_DEPTH:
+            raise Failure(f"more than {MAXIMUM_DEPTH} registers in a row before {net}")
         nets.update(visited)
         end = upstream
     return stations, end
 
 
-def chain_forward(netlist, net, nets):
+def chain_forward(netlist, net, nets, reached=None):
+    # Registers in a row behind a pin, each row counted once in the depth
     stations = []
+    depth = 0
     ends, visited = netlist.forward(net)
     nets.update(visited)
     while True:
+        if reached is not None:
+            reached.update(name for kind, name in ends if kind == "port")
         registers = [name for kind, name in ends if kind == "register" and not netlist.synchronizer(name)]
         if not registers:
-            return stations, ends
+            return stations, ends, depth
+        depth += 1
+        if depth > MAXIMUM_DEPTH:
+            raise Failure(f"more than {MAXIMUM_DEPTH} registers in a row behind {net}")
         stations.extend(registers)
         following = []
         for name in registers:
@@ -340,27 +353,37 @@ def edge_registers(part, ports, inputs, outputs, label):
     return registers, nets
 
 
-def top_links(top, ports, instance, prefixes, first_register=False):
+def top_links(top, ports, instance, prefixes, first_register=False, reach=None):
     # Top nets and registers between the pins of one partition and what drives
     # or takes them at the top. With first_register, only the register nearest
-    # the pin counts, as the root word register of the broadcast does.
+    # the pin counts, as the root word register of the broadcast does. A reach
+    # dictionary collects the top ports met and the register depth of each bit.
     nets, registers, without = set(), [], []
+    reached, depths = set(), []
     for bit in partition_pins(ports, prefixes):
         net = top.pins[instance].get(bit)
         if net is None:
             without.append(bit)
             continue
         if ports.direction[bit.split("[")[0]] == "output":
-            found, _ = chain_forward(top, net, nets)
+            found, _, depth = chain_forward(top, net, nets, reached)
+            depths.append(depth)
         elif first_register:
             end, visited = top.backward(net)
             nets.update(visited)
             found = [end[1]] if end and end[0] == "register" else []
+            depths.append(len(found))
         else:
-            found, _ = chain_back(top, net, nets)
+            found, end = chain_back(top, net, nets)
+            depths.append(len(found))
+            if end and end[0] == "port":
+                reached.add(end[1])
         if not found:
             without.append(bit)
         registers.extend(found)
+    if reach is not None:
+        reach["ports"] = reach.get("ports", set()) | reached
+        reach["depths"] = reach.get("depths", []) + depths
     return registers, nets, without
 
 
@@ -398,6 +421,40 @@ def def_layers(path, wanted):
     if not inside or not units:
         raise Failure(f"no NETS section or distance units in {path}")
     return {net: {layer: value / units for layer, value in layers.items()} for net, layers in lengths.items()}
+
+
+def def_pin_layers(path):
+    # Layers of each pin's shapes in the PINS section
+    layers = defaultdict(set)
+    name = None
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("PINS ")
+                continue
+            if line.startswith("END PINS"):
+                break
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                name = stripped[2:].split(None, 1)[0].replace("\\", "")
+            for layer in re.findall(r"\+ LAYER (\w+)", stripped):
+                layers[name].add(layer)
+    if not inside:
+        raise Failure(f"no PINS section in {path}")
+    return layers
+
+
+def pin_layers(layers, pins, label, path):
+    found, missing = set(), []
+    for pin in pins:
+        if pin in layers:
+            found |= layers[pin]
+        else:
+            missing.append(pin)
+    if missing:
+        raise Failure(f"{label}: {missing[0]} and {len(missing) - 1} more have no pin shape in {path}")
+    return sorted(found, key=lambda layer: (len(layer), layer))
 
 
 def layer_use(lengths, nets, label, path):
@@ -488,6 +545,73 @@ def read_timing(options, buses):
     return figures
 
 
+# ---------------------------------------------------------------- cycles
+def host_cycles(top, part, ports):
+    # Each bit from the west pins to the east pins, one cycle for each
+    # register at the top and for each partition station that it passes
+    onward = {}
+    for bit in partition_pins(ports, ("pass_in_",)):
+        outputs = set()
+        for kind, name in part.forward(bit)[0]:
+            if kind == "register":
+                outputs.update(pin for end, pin in part.forward(part.register_output(name))[0] if end == "port")
+        onward[bit] = outputs
+    counts, stranded = [], []
+    for bit in [bit for name, bits in top.port_bits.items() if name.startswith("pass_in_") for bit in bits]:
+        arrivals, frontier = [], [(bit, 0)]
+        while frontier:
+            net, depth = frontier.pop()
+            if depth > MAXIMUM_DEPTH:
+                raise Failure(f"host bus: {bit} passes more than {MAXIMUM_DEPTH} registers")
+            for kind, name in top.forward(net)[0]:
+                if kind == "port" and name.startswith("pass_out_"):
+                    arrivals.append(depth)
+                elif kind == "register":
+                    frontier.append((top.register_output(name), depth + 1))
+                elif kind == "partition":
+                    instance, pin = name.split("/", 1)
+                    frontier += [(top.pins[instance][output], depth + 1) for output in onward.get(pin, ())
+                                 if top.pins[instance].get(output)]
+        if not arrivals:
+            stranded.append(bit)
+        counts += arrivals
+    if stranded:
+        raise Failure(f"host bus: {stranded[0]} and {len(stranded) - 1} more reach no pass_out_ pin")
+    if not counts:
+        raise Failure("host bus: no pass_in_ port at the top")
+    return dict(least=min(counts), most=max(counts), span="pass_in_ to pass_out_")
+
+
+def link_cycles(depths, label):
+    # The partition's own register on the pin and the top's registers in a row
+    if not depths:
+        raise Failure(f"{label}: no bit traced at the top")
+    return dict(least=min(depths) + 1, most=max(depths) + 1, span="partition register and top registers")
+
+
+def broadcast_cycles(options, core_ports):
+    # Shortest register count from the staging SRAM outputs to the core data
+    # pins of the last partition, counted as the broadcast depth check does
+    try:
+        modules = verilog_netlist.read_verilog([options.top, options.partition])
+        masters = verilog_netlist.read_lef(verilog_netlist.platform_lefs())
+        flat = verilog_netlist.flatten(modules, "socorro_lpi", masters)
+    except verilog_netlist.NetlistError as error:
+        raise Failure(f"broadcast bus: {error}")
+    loads, sources = broadcast_depth.build_loads(flat, masters)
+    if not sources:
+        raise Failure(f"broadcast bus: no {broadcast_depth.STAGING_MASTER} in {options.top}")
+    distance, _ = broadcast_depth.shortest_stages(flat, masters, loads, sources)
+    data = sorted(name for name in core_ports if name.startswith(broadcast_depth.DATA_PORT + "["))
+    if not data:
+        raise Failure(f"broadcast bus: no {broadcast_depth.DATA_PORT} pin of {PARTITIONS[-1]} at the top")
+    stages = [distance.get(flat.find(name)) for name in data]
+    if None in stages:
+        raise Failure(f"broadcast bus: {data[stages.index(None)]} has no register path from the staging SRAMs")
+    return dict(least=min(stages) + 1, most=max(stages) + 1,
+                span=f"staging SRAM read to the cores of {PARTITIONS[-1]}")
+
+
 # ---------------------------------------------------------------- plan
 def plan(options):
     part = Netlist(options.partition)
@@ -507,52 +631,65 @@ def plan(options):
 
     # host bus
     stations, part_nets = through_bus(part, ports, ("pass_in_",), ("pass_out_",), "host bus")
-    top_registers, top_nets = [], set()
+    top_registers, top_nets, reach = [], set(), {}
     for instance in PARTITIONS:
-        found, nets, _ = top_links(top, ports, instance, ("pass_",))
+        found, nets, _ = top_links(top, ports, instance, ("pass_",), reach=reach)
         top_registers += found
         top_nets |= nets
     buses.append(dict(bus="host bus", group="host", pins="pass_in_*, pass_out_*", width=width(("pass_in_",)),
                       top_stations=summary(top_registers), partition_stations=summary(stations),
                       stations_per_partition=len(stations), top_nets=top_nets, part_nets=part_nets,
-                      feedthroughs=[name for name in PARTITIONS if connected(name, ("pass_out_",))]))
+                      feedthroughs=[name for name in PARTITIONS if connected(name, ("pass_out_",))],
+                      top_ports=reach["ports"], partition_pins=partition_pins(ports, ("pass_in_", "pass_out_")),
+                      cycles=host_cycles(top, part, ports)))
 
     # broadcast bus
     stations, part_nets = through_bus(part, ports, ("bc_in_",), ("bc_out_",), "broadcast bus")
-    root, top_nets, without = top_links(top, ports, "u_part0", ("bc_in_",), first_register=True)
+    reach = {}
+    root, top_nets, without = top_links(top, ports, "u_part0", ("bc_in_",), first_register=True, reach=reach)
     if without:
         raise Failure(f"broadcast bus: no root register drives u_part0/{without[0]} and {len(without) - 1} more")
     for instance in PARTITIONS:
-        top_nets |= top_links(top, ports, instance, ("bc_in_", "bc_out_"))[1]
+        top_nets |= top_links(top, ports, instance, ("bc_in_", "bc_out_"), reach=reach)[1]
     buses.append(dict(bus="broadcast bus", group="broadcast", pins="bc_in_*, bc_out_*", width=width(("bc_in_",)),
                       top_stations=summary(root), partition_stations=summary(stations),
                       stations_per_partition=len(stations), top_nets=top_nets, part_nets=part_nets,
-                      feedthroughs=[name for name in PARTITIONS if connected(name, ("bc_out_",))]))
+                      feedthroughs=[name for name in PARTITIONS if connected(name, ("bc_out_",))],
+                      top_ports=reach["ports"], partition_pins=partition_pins(ports, ("bc_in_", "bc_out_"))))
 
     # core ports
     registers, part_nets = edge_registers(part, ports, ("core_credit",), ("core_w",), "core ports")
     for instance in PARTITIONS:
-        found, top_nets, _ = top_links(top, ports, instance, ("core_",))
+        reach = {}
+        found, top_nets, _ = top_links(top, ports, instance, ("core_",), reach=reach)
         buses.append(dict(bus=f"core ports of {instance}", group=f"core_{instance}", pins="core_*",
                           width=width(("core_",)), top_stations=summary(found),
                           partition_stations=summary(registers), stations_per_partition=len(registers),
-                          top_nets=top_nets, part_nets=part_nets, feedthroughs=[]))
+                          top_nets=top_nets, part_nets=part_nets, feedthroughs=[],
+                          top_ports=reach["ports"], partition_pins=partition_pins(ports, ("core_",)),
+                          cycles=link_cycles(reach["depths"], f"core ports of {instance}")))
 
     # south band
     band = ("cfg_enable", "stat_", "rst_n")
     registers, part_nets = edge_registers(part, ports, ("cfg_enable", "rst_n"), ("stat_",), "south band")
     for instance in PARTITIONS:
-        found, top_nets, without = top_links(top, ports, instance, band)
+        reach = {}
+        found, top_nets, without = top_links(top, ports, instance, band, reach=reach)
         if without:
             raise Failure(f"south band of {instance}: no top station on {without[0]} and {len(without) - 1} more")
         buses.append(dict(bus=f"south band of {instance}", group=f"band_{instance}",
                           pins="cfg_enable, stat_*, rst_n", width=width(band), top_stations=summary(found),
                           partition_stations=summary(registers), stations_per_partition=len(registers),
-                          top_nets=top_nets, part_nets=part_nets, feedthroughs=[]))
+                          top_nets=top_nets, part_nets=part_nets, feedthroughs=[],
+                          top_ports=reach["ports"], partition_pins=partition_pins(ports, band),
+                          cycles=link_cycles(reach["depths"], f"south band of {instance}")))
 
     for bus in buses:
         if bus["group"] in ("host", "broadcast") and not bus["partition_stations"]:
             raise Failure(f"{bus['bus']}: no station found")
+    last = next(bus for bus in buses if bus["group"] == "core_" + PARTITIONS[-1])
+    broadcast = next(bus for bus in buses if bus["group"] == "broadcast")
+    broadcast["cycles"] = broadcast_cycles(options, last["top_ports"])
     return buses
 
 
@@ -625,22 +762,31 @@ def document(buses, sources, timing_note, unannotated):
         "Stations are the registers on a bus path, found in the final netlists by following buffers and "
         "inverters from the pins. A partition station is instantiated once in each partition, so its count "
         "is per partition. At the top a south-band chain ends at the register that holds the configuration or "
-        "status. Layers are given as the share of routed wire length of the bus nets on each layer, "
+        "status. Pin layers are those of the bus's pins on the die edge at the top and on the partition's "
+        "edge. Layers are given as the share of routed wire length of the bus nets on each layer, "
         "at the top between the partition pins and their drivers or loads, and inside the partition between "
-        "its pins and its registers.")
+        "its pins and its registers. Cycles count the registers that a bit passes at both levels, and for the "
+        "broadcast bus the edges from the staging SRAM read to the cores of ``u_part3``, as the broadcast "
+        "depth check counts them.")
     lines.append("")
     lines.append(f"The figures come from {sources}. {timing_note}")
     lines.append("")
     lines.append("The long buses are listed below, with slack in ps.")
     lines.append("")
-    headers = ["Bus", "Width", "Stations", "Layers top", "Layers partition", "Feedthroughs", "Setup slack",
-               "Hold slack"]
+    headers = ["Bus", "Width", "Stations", "Pin layers", "Layers top", "Layers partition", "Feedthroughs",
+               "Cycles", "Setup slack", "Hold slack"]
     rows = []
     for bus in buses:
         stations = (f"{short_summary(bus['top_stations']) or 'none'} at the top, "
                     f"{short_summary(bus['partition_stations'])} in each partition")
-        rows.append([re.sub(r"(u_part\d)", r"``\1``", bus["bus"]), bus["width"], stations, layer_text(bus["wire_um_top"]),
-                     layer_text(bus["wire_um_partition"]), ", ".join(f"``{name}``" for name in bus["feedthroughs"]) or "none",
+        pins = (f"{', '.join(bus['pin_layers_top']) or 'none'} at the top, "
+                f"{', '.join(bus['pin_layers_partition'])} in the partition")
+        cycles = bus["cycles"]
+        count = (str(cycles["least"]) if cycles["least"] == cycles["most"]
+                 else f"{cycles['least']} to {cycles['most']}")
+        rows.append([re.sub(r"(u_part\d)", r"``\1``", bus["bus"]), bus["width"], stations, pins,
+                     layer_text(bus["wire_um_top"]), layer_text(bus["wire_um_partition"]),
+                     ", ".join(f"``{name}``" for name in bus["feedthroughs"]) or "none", count,
                      bus["setup_slack"], bus["hold_slack"]])
     lines += list_table(headers, rows)
     lines.append("")
@@ -691,12 +837,31 @@ def arguments():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--json", default="build/busplan/bus_plan.json")
     parser.add_argument("--doc", default="doc/bus_plan.rst")
+    parser.add_argument("--run", required=True, help="run number of the layouts, as in runs/ (006)")
+    parser.add_argument("--commit", required=True, help="commit that the layouts were built from")
     return parser.parse_args()
+
+
+def check_source(options):
+    # The document names the run and the commit of its layouts, so both must
+    # be real: a run record in runs/ and a commit of this repository.
+    if not re.fullmatch(r"\d{3}", options.run):
+        raise Failure(f"run '{options.run}' is not a three-digit run number")
+    if not any(name.startswith(options.run + "_") for name in os.listdir("runs")):
+        raise Failure(f"no record of run {options.run} in runs/")
+    if not re.fullmatch(r"[0-9a-f]{7,40}", options.commit):
+        raise Failure(f"commit '{options.commit}' is not a hexadecimal commit name")
+    found = subprocess.run(["git", "rev-parse", "--verify", "--quiet", options.commit + "^{commit}"],
+                           capture_output=True, text=True)
+    if found.returncode != 0:
+        raise Failure(f"commit {options.commit} is not in this repository")
+    return found.stdout.strip()
 
 
 def main():
     options = arguments()
     try:
+        commit = check_source(options)
         for path in (options.top, options.partition):
             if not os.path.isfile(path):
                 raise Failure(f"missing {path}")
@@ -714,7 +879,12 @@ def main():
 
         top_layers = def_layers(options.top_def, set().union(*(bus["top_nets"] for bus in buses)))
         part_layers = def_layers(options.partition_def, set().union(*(bus["part_nets"] for bus in buses)))
+        top_pins = def_pin_layers(options.top_def)
+        part_pins = def_pin_layers(options.partition_def)
         for bus in buses:
+            bus["pin_layers_top"] = pin_layers(top_pins, sorted(bus.pop("top_ports")), bus["bus"], options.top_def)
+            bus["pin_layers_partition"] = pin_layers(part_pins, bus.pop("partition_pins"), bus["bus"],
+                                                     options.partition_def)
             bus["wire_um_top"], bus["routed_top_nets"] = layer_use(top_layers, bus.pop("top_nets"), bus["bus"],
                                                                    options.top_def)
             bus["wire_um_partition"], bus["routed_partition_nets"] = layer_use(
@@ -732,23 +902,17 @@ def main():
                          modified=time.strftime("%Y-%m-%d %H:%M:%S", time.gmtime(os.path.getmtime(path))))
               for path in paths if os.path.isfile(path)}
     states = {"socorro_lpi": signoff_state(options.top_report), "lpi_part": signoff_state(options.partition_report)}
-    result = dict(generator="scripts/bus_plan.py", layouts=[layout_source(options.top_def),
-                                                            layout_source(options.partition_def)], inputs=inputs, signoff=states, mode="func",
+    result = dict(generator="scripts/bus_plan.py", run=options.run, commit=commit,
+                  layouts=[layout_source(options.top_def), layout_source(options.partition_def)],
+                  inputs=inputs, signoff=states, mode="func",
                   unannotated_drivers=figures["unannotated"],
                   setup_corner="slow (SS cells, SS.spef)", hold_corner="fast (FF cells, FF.spef)", buses=buses)
     os.makedirs(os.path.dirname(options.json) or ".", exist_ok=True)
     with open(options.json, "w") as handle:
         json.dump(result, handle, indent=2)
 
-    layouts = [layout_source(path) for path in (options.top_def, options.partition_def)]
-    if all(layouts):
-        sources = (f"the layouts ``{os.path.dirname(layouts[0])}`` and ``{os.path.dirname(layouts[1])}`` as "
-                   f"exported by their sign-off runs, that is ")
-    else:
-        sources = ""
-    sources += (f"the netlists ``{options.top}`` and ``{options.partition}``, the DEFs ``{options.top_def}`` "
-               f"and ``{options.partition_def}``, and the parasitics ``SS.spef`` and ``FF.spef`` in "
-               f"``{options.top_parasitics}`` and ``{options.partition_parasitics}``")
+    sources = (f"the layouts of run {options.run}, built from commit {options.commit}, as their sign-off runs "
+               f"exported them: the final netlist, the DEF and the SS and FF parasitics of each level")
     unannotated = figures["unannotated"]
     timing_note = ("Slack is the worst of all func-mode paths through the bus pins of the partition instances, "
                    "from flat sessions of both levels with those parasitics and propagated clocks, setup at the "
@@ -763,6 +927,8 @@ def main():
         handle.write(document(buses, sources, timing_note, unannotated))
     for bus in buses:
         print(f"{bus['bus']:<26} {bus['width']:>5}  setup {bus['setup_slack']:>8}  hold {bus['hold_slack']:>8}  "
+              f"cycles {bus['cycles']['most']:>2}  pins {'/'.join(bus['pin_layers_top']) or '-'} "
+              f"{'/'.join(bus['pin_layers_partition'])}  "
               f"top {layer_text(bus['wire_um_top'])}  partition {layer_text(bus['wire_um_partition'])}")
     print("PASS bus_plan")
 
