@@ -21,6 +21,9 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 # ---------------------------------------------------------------- worst slack
+# The worst path of each bus goes to the log with both clock paths in full.
+sta::set_report_path_format full_clock_expanded
+sta::set_report_path_fields 1 1 0 1 1 1 0 0
 set output [open $bus_result w]
 foreach {bus patterns} $buses {
   set pins {}
@@ -35,10 +38,12 @@ foreach {bus patterns} $buses {
     set worst ""
     set start -
     set end -
+    set worst_end ""
     foreach path_end [find_timing_paths -path_delay $delay -through $pins -group_path_count 1 -endpoint_path_count 1] {
       set slack [get_property $path_end slack]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
+        set worst_end $path_end
         set start [get_full_name [get_property $path_end startpoint]]
         set end [get_full_name [get_property $path_end endpoint]]
       }
@@ -47,6 +52,8 @@ foreach {bus patterns} $buses {
       set worst none
     } else {
       set worst [format %.2f $worst]
+      puts "bus_timing: worst $delay path of $bus"
+      sta::report_path_end $worst_end
     }
     puts $output [list $bus $delay $worst [llength $pins] $start $end]
     puts "bus_timing: $bus $delay $worst ps from $start to $end"

@@ -34,16 +34,62 @@ check-slvt:
 check-ir:
 	$(PYTHON) scripts/ir_budget.py --partition $(PART_REPORT) --top $(TOP_REPORT)
 
-flat-timing:
+FLAT_OUT ?= build/flat
+flat-timing: build/checks/flat_timing_case.txt
 	$(PYTHON) scripts/flat_timing.py --top $(FINAL_TOP_NETLIST) --partition $(FINAL_PART_NETLIST) \
-	  --top-parasitics $(TOP_PARASITICS) --partition-parasitics $(PART_PARASITICS) --out build/flat
+	  --top-parasitics $(TOP_PARASITICS) --partition-parasitics $(PART_PARASITICS) --out $(FLAT_OUT)
 
+# The check must reject a slow path between partitions and a net with loads
+# that the SPEF does not annotate.
+flat_case = $(PYTHON) scripts/flat_timing.py --constraints tests/cases/flat_timing_long_path.sdc \
+  --partition-constraints tests/cases/flat_timing_long_path.sdc --buses broadcast --jobs 2
+build/checks/flat_timing_case.txt: scripts/flat_timing.py scripts/flat_timing.tcl scripts/bus_timing.tcl \
+  $(wildcard tests/cases/flat_timing_*)
+	@mkdir -p $(@D)
+	! $(flat_case) --top tests/cases/flat_timing_long_path_top.v --partition tests/cases/flat_timing_long_path_part.v \
+	  --no-spef --out build/checks/flat_long_path > $@.new
+	grep -q "^FAIL flat_timing: func/slow: broadcast bus setup slack -333.92 ps" $@.new
+	grep -q "^FAIL flat_timing: shift/slow: setup slack -333.92 ps" $@.new
+	! $(flat_case) --top tests/cases/flat_timing_unannotated_top.v --partition tests/cases/flat_timing_unannotated_part.v \
+	  --top-parasitics tests/cases/flat_timing_unannotated_top.spef \
+	  --partition-parasitics tests/cases/flat_timing_unannotated_part.spef --out build/checks/flat_unannotated >> $@.new
+	grep -q "^band_drive/Y .* FAIL: the SPEF misses 1 of its 1 loads, first u_part1/station/D" $@.new
+	grep -q "^spare_in .* accepted: no load pin" $@.new
+	grep -q "^FAIL flat_timing: drivers left without wire parasitics: 1" $@.new
+	@mv $@.new $@
+
+# The bus plan names the run and commit of its layouts: make bus-plan
+# BUS_PLAN_RUN=006 BUS_PLAN_COMMIT=<commit>.
+BUS_PLAN_RUN    ?=
+BUS_PLAN_COMMIT ?=
+BUS_PLAN_JSON   ?= build/busplan/bus_plan.json
 bus-plan:
 	$(PYTHON) scripts/bus_plan.py --run-timing --top $(FINAL_TOP_NETLIST) --partition $(FINAL_PART_NETLIST) \
 	  --top-def $(FINAL_TOP_DEF) --partition-def $(FINAL_PART_DEF) \
 	  --top-parasitics $(TOP_PARASITICS) --partition-parasitics $(PART_PARASITICS) \
 	  --top-report $(TOP_REPORT) --partition-report $(PART_REPORT) \
-	  --timing build/busplan/timing --json build/busplan/bus_plan.json --doc doc/bus_plan.rst
+	  --run "$(BUS_PLAN_RUN)" --commit "$(BUS_PLAN_COMMIT)" \
+	  --timing build/busplan/timing --json $(BUS_PLAN_JSON) --doc doc/bus_plan.rst
+
+# ---------------------------------------------------------------- bus plan against the specification
+# The comparison must reject a planned station count and a feedthrough that
+# the layout does not have, a bus without its cycle count and a plan table
+# without its cycle column.
+bus_compare = $(PYTHON) scripts/bus_compare.py
+build/checks/bus_compare_case.txt: scripts/bus_compare.py $(wildcard tests/cases/bus_compare_*)
+	@mkdir -p $(@D)
+	! $(bus_compare) --plan tests/cases/bus_compare_plan.rst --json tests/cases/bus_compare_layout.json > $@.new
+	grep -q "^FAIL    differ: host bus: stations in each partition planned 527, layout 528" $@.new
+	grep -q "^FAIL    differ: broadcast bus: feedthroughs planned u_part0, u_part1, u_part2, layout .*u_part3" $@.new
+	grep -q "^FAIL    unreadable: south band of u_part2: no cycles" $@.new
+	grep -q "^FAIL    bus-compare: 2 differences, 1 unreadable" $@.new
+	! $(bus_compare) --plan tests/cases/bus_compare_no_cycles.rst --json tests/cases/bus_compare_layout.json >> $@.new
+	grep -q "^FAIL    bus-compare: the bus plan table of .* has no column Cycles" $@.new
+	@mv $@.new $@
+
+.PHONY: bus-compare
+bus-compare: build/checks/bus_compare_case.txt
+	$(bus_compare) --plan doc/plan.rst --json $(BUS_PLAN_JSON)
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --top $(FINAL_TOP_NETLIST) --partition $(FINAL_PART_NETLIST) \
@@ -53,3 +99,29 @@ scan-shift:
 scan-shift-partition:
 	$(PYTHON) scripts/scan_shift.py --partition $(PART_SCAN_DEF) --partition-chains $(PART_SCAN_CHAINS) \
 	  --out build/scan_shift/lpi_part
+
+# ---------------------------------------------------------------- cell classes
+CELL_PART_DEF     ?= build/lpi_part/final.def
+CELL_PART_NETLIST ?= build/lpi_part/synth.v
+CELL_PART_REPORT  ?= build/lpi_part/finish_report.txt
+CELL_TOP_DEF      ?= build/socorro_lpi/final.def
+CELL_TOP_NETLIST  ?= build/socorro_lpi/synth.v
+CELL_TOP_REPORT   ?= build/socorro_lpi/finish_report.txt
+CELL_OUT          ?= build/cells
+
+# The check must reject a layout cell whose name no rule knows.
+build/checks/cell_classes_case.txt: scripts/cell_classes.py $(wildcard tests/cases/cell_classes_*)
+	@mkdir -p $(@D)
+	! $(PYTHON) scripts/cell_classes.py --def tests/cases/cell_classes_unknown_prefix.def \
+	  --netlist tests/cases/cell_classes_unknown_prefix_synth.v > $@.new
+	grep -q "^unclassified: .*: wire4 (BUFx2_ASAP7_75t_R): unknown name prefix" $@.new
+	grep -q "^FAIL cell_classes: cell_case: 1 unclassified cells" $@.new
+	@mv $@.new $@
+
+.PHONY: cell-classes
+cell-classes: build/checks/cell_classes_case.txt
+	@mkdir -p $(CELL_OUT)
+	$(PYTHON) scripts/cell_classes.py --def $(CELL_PART_DEF) --netlist $(CELL_PART_NETLIST) \
+	  --report $(CELL_PART_REPORT) --table $(CELL_OUT)/lpi_part.txt --csv $(CELL_OUT)/lpi_part.csv
+	$(PYTHON) scripts/cell_classes.py --def $(CELL_TOP_DEF) --netlist $(CELL_TOP_NETLIST) \
+	  --report $(CELL_TOP_REPORT) --table $(CELL_OUT)/socorro_lpi.txt --csv $(CELL_OUT)/socorro_lpi.csv

@@ -11,6 +11,8 @@ set corner          $::env(FLAT_CORNER)
 set result_file     $::env(FLAT_RESULT)
 set top_spef        [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : ""}]
 set part_spef       [expr {[info exists ::env(FLAT_PART_SPEF)] ? $::env(FLAT_PART_SPEF) : ""}]
+set annotation_file [expr {[info exists ::env(FLAT_ANNOTATION)] ? $::env(FLAT_ANNOTATION) : ""}]
+set part_case       [expr {[info exists ::env(FLAT_PART_CASE)] ? $::env(FLAT_PART_CASE) : ""}]
 
 if {[info exists ::env(PLATFORM_DIR)]} {
   set platform $::env(PLATFORM_DIR)
@@ -54,19 +56,127 @@ puts "flat_timing: partitions [lsort $partitions]"
 # Each partition instance takes the partition's own SPEF under its path; the
 # top's SPEF covers the top's nets, the partition pins included.
 set parasitics none
+set unannotated {}
+set partial {}
 if {$top_spef ne "" || $part_spef ne ""} {
   read_spef $top_spef
   foreach instance [lsort $partitions] {
     read_spef -path $instance $part_spef
   }
   set parasitics extracted
-  report_parasitic_annotation
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  puts -nonewline $annotation
+
+  # Each listed driver follows the count line of its kind, and a partially
+  # annotated driver is followed by its missing loads, indented once more.
+  set kind ""
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set kind unannotated
+    } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set kind partial
+    } elseif {[regexp {^( +)(\S+)} $line -> indent name] && $kind ne ""} {
+      if {[string length $indent] == 1} {
+        lappend $kind [list $name {}]
+      } else {
+        set last [lindex [set $kind] end]
+        lset $kind end [list [lindex $last 0] [concat [lindex $last 1] [list $name]]]
+      }
+    }
+  }
+}
+
+# Leaf pins of the whole flat net, across the hierarchy
+proc leaf_pins {net} {
+  set found {}
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {![$pin is_hierarchical]} {
+      lappend found $pin
+    }
+  }
+  $pins finish
+  return $found
+}
+
+# A driver is described by its level (top or partition instance), its net,
+# the number of leaf loads that the net reaches and those the SPEF misses.
+proc driver_row {kind name missing partitions} {
+  set level top
+  set head [lindex [split $name /] 0]
+  if {[string first / $name] > 0 && $head in $partitions} {
+    set level $head
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    return [list $kind $name $level - unresolved [llength $missing] [lindex $missing 0]]
+  }
+  if {$net eq ""} {
+    return [list $kind $name $level - 0 [llength $missing] [lindex $missing 0]]
+  }
+  set loads 0
+  foreach pin [leaf_pins $net] {
+    if {[$pin is_load]} {
+      incr loads
+    }
+  }
+  return [list $kind $name $level [get_full_name $net] $loads [llength $missing] [lindex $missing 0]]
+}
+
+if {$annotation_file ne ""} {
+  set handle [open $annotation_file w]
+  foreach kind {unannotated partial} {
+    foreach entry [set $kind] {
+      set row [driver_row $kind {*}$entry $partitions]
+      puts $handle $row
+      puts "flat_timing: $row"
+    }
+  }
+  close $handle
 }
 
 # ---------------------------------------------------------------- constraints
 # With parasitics the layout has its clock tree, which the SDC then propagates.
 set ::clock_tree_built [expr {$parasitics eq "extracted"}]
 read_sdc $sdc_file
+
+# The partition's own mode constants (its scan enable) must reach every
+# instance from the top's ports, since the partition SDC itself only holds its
+# ports and has no place in a flat session.
+set held {}
+foreach {port value} $part_case {
+  foreach instance [lsort $partitions] {
+    set found {}
+    foreach pin [leaf_pins [get_nets -quiet -of_objects [get_pins -quiet $instance/$port]]] {
+      lappend found [sta::pin_sim_logic_value $pin]
+    }
+    set seen [lsort -unique $found]
+    if {$seen eq ""} {
+      set seen none
+    }
+    lappend held [list $instance/$port $value [join $seen ,]]
+    puts "flat_timing: case $instance/$port wanted $value, held [join $seen ,]"
+  }
+}
+
+# The port budgets count from the clock pin that the SDC took as reference,
+# whose early and late arrival go to the result.
+set reference {}
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    with_output_to_variable arrival [list report_arrival $::clock_arrival::chosen($key)]
+    if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $arrival -> early late]} {
+      error "flat_timing: no rising arrival at reference pin $key"
+    }
+    lappend reference [list [lindex [split $key ,] end] $early $late]
+    puts "flat_timing: port budgets referenced to $key, arrival $early:$late"
+  }
+}
 
 # ---------------------------------------------------------------- report
 set setup_wns [format %.2f [worst_slack -max]]
@@ -76,10 +186,12 @@ set hold_tns  [format %.2f [total_negative_slack -min]]
 
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
-report_checks -path_delay max -fields {slew cap fanout} -digits 2
-report_checks -path_delay min -fields {slew cap fanout} -digits 2
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 2
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 2
 
 set result [open $result_file w]
 puts $result [list $setup_wns $setup_tns $hold_wns $hold_tns $parasitics [llength $partitions]]
+puts $result [list case {*}$held]
+puts $result [list reference {*}$reference]
 close $result
 puts "flat_timing: setup $setup_wns tns $setup_tns hold $hold_wns tns $hold_tns ($parasitics parasitics)"
