@@ -44,7 +44,16 @@ set_output_delay {*}$outside -max 365 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$outside -min 0   [get_ports {reg_ack reg_rdata*}]
 
 # ---------------------------------------------------------------- host bus
-set_input_delay  {*}$outside -max 330 [get_ports pass_in_*]
+# The host bus runs from the west pins straight into u_part0's station. Flat
+# timing references its budget to the register nearest the mean of all
+# registers, the partitions' included, which the top's own sessions cannot
+# see; it stands about 35 ps later at the slow corner. The layout flow
+# therefore repairs these inputs against a budget that much larger.
+set host_bus_budget 330
+if {[info exists ::host_bus_flow_margin] && ![info exists ::timing_view]} {
+  set host_bus_budget [expr {330 + $::host_bus_flow_margin}]
+}
+set_input_delay  {*}$outside -max $host_bus_budget [get_ports pass_in_*]
 set_input_delay  {*}$outside -min 0   [get_ports pass_in_*]
 set_output_delay {*}$outside -max 330 [get_ports pass_out_*]
 set_output_delay {*}$outside -min 0   [get_ports pass_out_*]
