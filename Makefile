@@ -87,7 +87,14 @@ signoff-lpi_part:
 signoff-socorro_lpi:
 	signoff run signoff/socorro_lpi.toml -j 8
 
+# The bus plan is generated from the layouts just signed off, under the run
+# number of their record in runs/ and the commit checked out, and is then
+# held to the specification's table.
+SIGNOFF_RUN ?= 007
+
 own-checks: check-depth check-slvt check-ir flat-timing scan-shift check-floorplan
+	$(MAKE) bus-plan BUS_PLAN_RUN=$(SIGNOFF_RUN) BUS_PLAN_COMMIT=$$(git rev-parse --short HEAD)
+	$(MAKE) bus-compare
 
 # ---------------------------------------------------------------- README picture
 # The small pictures in the README, from the final layouts. The top's picture
