@@ -7,21 +7,22 @@
 # slow and fast views, and the clock tree and later stages need them for the
 # partition's insertion delay, so each of these stages waits for them; a stamp
 # that depended on whether a view existed yet would rerun placement later.
-top_stages := floorplan pdn scan place cts route finish
+top_stages := floorplan pdn scan place cts route eco finish
 top_sdc    := constraints/socorro_lpi_func.sdc constraints/lpi_common.sdc
 top_views  := build/lpi_part/views/lpi_part_ss.lib build/lpi_part/views/lpi_part_ff.lib
 
 $(foreach stage,$(top_stages),build/socorro_lpi/$(stage).sum): build/lpi_part/views/lpi_part.lef flow/socorro_lpi/views.tcl
 build/socorro_lpi/place.sum: $(top_views)
-$(foreach stage,cts route finish,build/socorro_lpi/$(stage).sum): $(top_views) flow/socorro_lpi/clock.tcl
-$(foreach stage,pdn place cts route finish,build/socorro_lpi/$(stage).sum): flow/common/figures.tcl
+$(foreach stage,cts route eco finish,build/socorro_lpi/$(stage).sum): $(top_views) flow/socorro_lpi/clock.tcl
+$(foreach stage,pdn place cts route eco finish,build/socorro_lpi/$(stage).sum): flow/common/figures.tcl
 
 # ---------------------------------------------------------------- clock tree to final database
 # The rules come from flow.mk, so that a stage reruns when the content of its
 # inputs changes and every later stage follows it.
 $(eval $(call stage_rules,socorro_lpi,cts,build/socorro_lpi/place.odb,$(top_sdc)))
 $(eval $(call stage_rules,socorro_lpi,route,build/socorro_lpi/cts.odb,$(top_sdc)))
-$(eval $(call stage_rules,socorro_lpi,finish,build/socorro_lpi/route.odb,$(top_sdc),build/socorro_lpi/final.odb build/socorro_lpi/final.def build/socorro_lpi/final.v))
+$(eval $(call stage_rules,socorro_lpi,eco,build/socorro_lpi/route.odb,$(top_sdc)))
+$(eval $(call stage_rules,socorro_lpi,finish,build/socorro_lpi/eco.odb,$(top_sdc),build/socorro_lpi/final.odb build/socorro_lpi/final.def build/socorro_lpi/final.v))
 
 # ---------------------------------------------------------------- GDS
 # The top's DEF is streamed with the platform's layer map, with the cells and

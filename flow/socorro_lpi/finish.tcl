@@ -11,7 +11,7 @@ source flow/common/report.tcl
 source flow/socorro_lpi/clock.tcl
 source flow/common/figures.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set block [ord::get_db_block]
 
 set scan_enable_free 1
