@@ -16,7 +16,13 @@ if {![info exists ::scan_enable_free]} {
 set_case_analysis 0 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] lpi_common.sdc]
-set outside [at_mean_arrival clk]
+# Flat timing of both levels names the register that the top's own sign-off
+# takes, which the partitions' registers would move in a flat session.
+if {[info exists ::flat_reference_pin]} {
+  set outside [list -clock clk -reference_pin [get_pins $::flat_reference_pin]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # ---------------------------------------------------------------- reset
 # rst_n is asynchronous. It clears the synchronizer and, through its output,

@@ -304,8 +304,8 @@ def main():
 
     # Reference of the port budgets
     lines += ["", "Clock pin that the port budgets count from, arrival early:late in ps",
-              "The SDC takes the register nearest the mean clock arrival of all the registers that it sees, "
-              "which in a flat session include those of the partitions.", ""]
+              "As in the top's sign-off, the register nearest the mean clock arrival of the top's own "
+              "registers, in each session.", ""]
     for mode, corner, figures in timed:
         for entry in figures["reference"] or [["none", "-", "-"]]:
             lines.append(f"{mode:<6} {corner:<6} {entry[0]:<56} {entry[1]}:{entry[2]}")

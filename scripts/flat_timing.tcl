@@ -140,6 +140,61 @@ if {$annotation_file ne ""} {
   close $handle
 }
 
+# ---------------------------------------------------------------- reference register
+# The top's sign-off counts the strip's port budgets from the register nearest
+# the mean clock arrival of the top's own registers, since the partitions are
+# blocks there. A flat session would take the mean of all registers, which the
+# partitions dominate, so the register is picked here among the top's own and
+# handed to the top's SDC.
+proc top_reference {partitions} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[lindex [split $name /] 0] in $partitions || [string first / $name] != [string last / $name]} {
+      continue
+    }
+    if {[regexp {^(ICG|fakeram)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+      continue
+    }
+    lappend arrivals [list $name [expr {($early + $late) / 2.0}]]
+  }
+  if {![llength $arrivals]} {
+    puts "flat_timing: no clocked register of the top, so the SDC's own reference stands"
+    return {}
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+  set best [lindex [lsort -real -index 1 [lmap entry $arrivals {
+    list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]
+  }]] 0]
+  puts [format "flat_timing: top registers %d, mean clock arrival %.2f ps, reference %s" \
+    [llength $arrivals] $mean [lindex $best 0]]
+  return [lindex $best 0]
+}
+
+# The mode's own test settings hold while the register is picked, so that its
+# clock reaches it in that mode.
+if {$parasitics eq "extracted"} {
+  set shift [string match *shift* [file tail $sdc_file]]
+  create_clock -name clk -period [expr {$shift ? 5000 : 666.667}] [get_ports clk]
+  set_propagated_clock [all_clocks]
+  set test_ports [get_ports -quiet {scan_en scan_mode}]
+  if {[llength $test_ports]} {
+    set_case_analysis $shift $test_ports
+  }
+  set found [top_reference $partitions]
+  if {[llength $test_ports]} {
+    unset_case_analysis $test_ports
+  }
+  if {$found ne {}} {
+    set ::flat_reference_pin $found
+  }
+}
+
 # ---------------------------------------------------------------- constraints
 # With parasitics the layout has its clock tree, which the SDC then propagates.
 set ::clock_tree_built [expr {$parasitics eq "extracted"}]
@@ -167,7 +222,17 @@ foreach {port value} $part_case {
 # The port budgets count from the clock pin that the SDC took as reference,
 # whose early and late arrival go to the result.
 set reference {}
-if {[array exists ::clock_arrival::chosen]} {
+if {[info exists ::flat_reference_pin]} {
+  set early [get_property [get_pins $::flat_reference_pin] arrival_min_rise]
+  set late  [get_property [get_pins $::flat_reference_pin] arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    error "flat_timing: no rising arrival at reference pin $::flat_reference_pin"
+  }
+  set early [format %.2f $early]
+  set late  [format %.2f $late]
+  lappend reference [list $::flat_reference_pin $early $late]
+  puts "flat_timing: port budgets referenced to $::flat_reference_pin, arrival $early:$late"
+} elseif {[array exists ::clock_arrival::chosen]} {
   foreach key [lsort [array names ::clock_arrival::chosen]] {
     with_output_to_variable arrival [list report_arrival $::clock_arrival::chosen($key)]
     if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $arrival -> early late]} {
