@@ -15,8 +15,11 @@ their behaviour are given in the interface specification, and the floorplan
 in the specification, section 15 (Floorplan).
 
 Every measured figure in these notes names the run it comes from. The
-figures of the layouts are those of run 006, whose record lists what
-sign-off passed and what it left open.
+outline and the west, east and clock pins have not moved since run 006. The
+core port pins moved by at most 1.26 um in run 007, when the partition's M5
+straps widened, so the spans of section 2.3 hold to within that. The clock,
+scan, power and DRC figures are those of run 007, the layouts that sign-off
+judged last, whose record lists what it passed.
 
 The outline of the strip is listed below, in um from its south-west corner.
 
@@ -139,19 +142,20 @@ budgets to hold on both sides.
 Item                                                   Value                   Run
 =====================================================  ======================  =======
 ``clk`` pin, x on the south edge, layer M5             408.156 um              006
-insertion delay, pin to mean arrival, SS               476.2 ps                006
-insertion delay, pin to mean arrival, TT               359.7 ps                006
-insertion delay, pin to mean arrival, FF               294.5 ps                006
-port registers from the mean, worst, SS (limit 33.3)   18.5 ps                 006
-port registers from the mean, worst, TT                15.3 ps                 006
-port registers from the mean, worst, FF                13.5 ps                 006
-clock skew                                             85.5 ps                 006
-clock pin slew, worst, TT (limit 60)                   32.0 ps                 006
-partition's own insertion delay, SS, TT, FF            273.2, 199.8, 159.0 ps  006
+insertion delay, pin to mean arrival, SS               426.4 ps                007
+insertion delay, pin to mean arrival, TT               335.9 ps                007
+insertion delay, pin to mean arrival, FF               288.4 ps                007
+port registers from the mean, worst, SS (limit 33.3)   26.2 ps                 007
+port registers from the mean, worst, TT                26.9 ps                 007
+port registers from the mean, worst, FF                27.1 ps                 007
+clock skew                                             65.1 ps                 007
+clock pin slew, worst, TT (limit 60)                   33.3 ps                 007
+partition's own insertion delay, SS, TT, FF            223.8, 170.7, 143.0 ps  007
 =====================================================  ======================  =======
 
-The partition's own delay is part of the strip's. The tree is built of LVT
-cells at both levels, so that its balance holds across the corners.
+The partition's own delay is part of the strip's. The trees of both levels are
+built of SLVT buffers, so that the balance between them found at the slow
+corner holds at the fast one too.
 
 
 4. Reset
@@ -215,12 +219,12 @@ take ``scan_en`` on their test enable and pass the clock in shift.
 ================================================  ====================  =======
 Item                                              Value                 Run
 ================================================  ====================  =======
-chains                                            16                    006
-flip-flops per chain                              4,457 to 4,462        006
-lockup latches per chain                          5                     006
-shift mode, worst setup slack, SS                 +2.21 ns              006
-shift mode, worst hold slack, FF                  +4.54 ps              006
-shift simulation through every chain              each passes           006
+chains                                            16                    007
+flip-flops per chain                              4,457 to 4,462        007
+lockup latches per chain                          5                     007
+shift mode, worst setup slack, SS                 +2.11 ns              007
+shift mode, worst hold slack, FF                  +4.89 ps              007
+shift simulation through every chain              each passes           007
 ================================================  ====================  =======
 
 Only shift mode is timed. The capture cycle and test patterns were not
@@ -233,25 +237,25 @@ produced.
 6.1 Grid and pins
 -----------------
 
-VDD and VSS reach the strip on M9. M8 and M9 carry power only, M7 joins them
-to each partition's supply pins on M6 and to the top's M5 and M6 straps, and
-the top's rows take M1 and M2 rails. The specification plans bumps on a
-50 um pitch over the strip, about 42 sites (14 by 3), in section 17 (Metal
-and power). The layout of run 006 has no bumps of its own and carries the
-straps below.
+VDD and VSS reach the strip on M9 from a staggered bump array: each rail's
+bumps stand on a 50 um square grid, VDD from (33.074, 19.644) um and VSS from
+(8.074, 44.644) um, with 16 um pads, 56 VDD and 45 VSS bumps in all. M8 and
+M9 carry power only, M7 joins them to each partition's supply pins on M6 and
+to the top's M5 and M6 straps, and the top's rows take M1 and M2 rails. The
+straps are derived in the specification, section 17 (Metal and power), and
+are listed below.
 
 ===========================  =====================================================  =======
 Item                         Value                                                  Run
 ===========================  =====================================================  =======
-M9 straps, VDD               1.6 um wide, vertical, x = 26.08 to 701.08 um every    006
-                             25 um
-M9 straps, VSS               1.6 um wide, vertical, x = 13.58 to 713.58 um every    006
-                             25 um
-M8 straps, VDD               1.6 um wide, horizontal, y = 6.38 and 25.28 to 175.28  006
-                             um every 25 um
-M8 straps, VSS               1.6 um wide, horizontal, y = 2.78 and 12.78 to 162.78  006
-                             um every 25 um
-partition supply pins        16 each of VDD and VSS on M6                           006
+M9 straps                    1.8 um wide, vertical, one of each rail every 6.25 um  007
+M8 straps                    1.8 um wide, horizontal, one of each rail every         007
+                             6.25 um
+M7 straps over a partition   0.544 um wide, one of each rail every 2.7 um, carried  007
+                             across the band of rows north of the partitions
+M7 straps elsewhere          0.544 um wide, one of each rail every 10.8 um          007
+partition supply pins        31 each of VDD and VSS on M6, 0.288 um wide, one of    007
+                             each rail every 5.4 um
 ===========================  =====================================================  =======
 
 6.2 IR drop
@@ -259,23 +263,23 @@ partition supply pins        16 each of VDD and VSS on M6                       
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add: 1% inside a partition, counted from its M6 supply pins, and
-2% at the top, counted from the M9 straps. At 0.63 V this is 6.3 mV, 12.6 mV
-and 18.9 mV. The drops measured by sign-off, and their sum from the
-project's IR budget script on the same reports, are listed below.
+2% at the top, counted from the bumps and carrying the partitions' power as
+their own run gives it. Sign-off solves the drop at the typical corner's
+0.7 V, where 1% is 7 mV. The drops measured by sign-off, and their sum, are
+listed below.
 
 ==========  ======  ===============  ===============  =================================  =======
 Level       Share   VDD              VSS              Worst place                        Run
 ==========  ======  ===============  ===============  =================================  =======
-partition   1%      1.41%, 9.86 mV   1.53%, 10.7 mV   near (126.4, 117) um, middle band  006
-top         2%      1.88%, 13.1 mV   2.25%, 15.7 mV   near (50.9, 182) um, north-west    006
+partition   1%      0.94%, 6.60 mV   0.48%, 3.38 mV   VDD near (126.4, 118.0) um, east   007
+                                                      mirror channel
+top         2%      1.81%, 12.70 mV  1.90%, 13.28 mV  near (50.9, 182.0) um, north-west  007
                                                       of the top region
-sum         3%      3.29%, 22.96 mV  3.78%, 26.40 mV                                     006
+sum         3%      2.75%, 19.30 mV  2.38%, 16.66 mV                                     007
 ==========  ======  ===============  ===============  =================================  =======
 
-Both rails are over their limits at both levels, except the top's VDD, so
-the grid is open. The drop is counted from ideal supplies on the M9 straps,
-so the drop in the package, the bumps and the M9 straps between bumps must be
-budgeted outside the strip.
+The drop in the package and the bumps themselves must be budgeted outside the
+strip.
 
 6.3 Power figures
 -----------------
@@ -289,10 +293,10 @@ Item                                                   Value                 Sou
 fakeram_256x128 (4 in each partition), assumed         4 mW each             specification
 fakeram7_256x256 (2 at the top), assumed               7 mW each             specification
 fakeram7_64x256 (1 at the top), assumed                3 mW                  specification
-partition, workload at TT                              69.97 mW, 32.77 mW    run 006
+partition, workload at TT                              69.69 mW, 32.77 mW    run 007
                                                        of it in the SRAMs
-top, workload at TT, with the partitions as far as     54.23 mW              run 006
-their views give power
+strip, workload at TT, each partition at the power of  335.47 mW             run 007
+its own run
 =====================================================  ====================  ==============
 
 The activity comes from the bench's workload run without cell delays, so
@@ -320,39 +324,27 @@ stock blocks break too are counted and not judged.
 ===========  ================  ====================  ==========  =======
 Level        Windows checked   Markers judged        Not judged  Run
 ===========  ================  ====================  ==========  =======
-top          274 of 1,368      0                     196,898     006
-partition    51 of 255         0                     25,076      006
+top          274 of 1,368      0                     488,396     007
+partition    51 of 255         0                     57,805      007
 ===========  ================  ====================  ==========  =======
 
 
 9. Not checked
 ==============
 
-The items below were not checked, or were checked only in part, for the
-layouts of run 006.
+Both levels of run 007 passed sign-off (SIGNOFF PASS), and the project's own
+checks passed on them. The items below were not checked, or were checked only
+in part.
 
 * DRC outside the sampled windows and inside the SRAMs.
 * LVS by devices. ASAP7 has no LVS deck, so the GDS was traced to the cells'
   pins, and the SRAMs and, at the top, the partitions only to their pins.
 * Antennas, for which ASAP7 has no rules.
 * Dynamic IR drop and electromigration. The static drop leaves out the
-  package, the bumps and the M9 straps between bumps.
+  package and the bumps themselves.
 * SRAM timing and power beyond the typical views and the assumed powers.
 * Reset and clock crossings in shift mode, and the scan capture cycle.
-
-The items below were checked and stayed open in run 006. They stand with
-their figures in the project's list of open sign-off items.
-
-* Static IR drop at both levels (section 6.2).
-* Flat timing across both levels: the host bus from ``pass_in_data`` into
-  ``u_part0``'s station misses setup by 19.66 ps at SS, while each level
-  meets its own budget.
-* Mutants of the partition's own bench draw, 25 of 30 caught against 26.
-* Gate-level simulation of the top in the whole run, which failed on RTL
-  assertions at a random start and passed 24 of 24 when run alone on the
-  same layouts after the fix.
-* The top's check that a passing partition run has judged the partition's
-  GDS.
+* The typical corner in flat timing across the levels.
 
 
 10. Interfaces to neighbours

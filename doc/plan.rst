@@ -987,6 +987,37 @@ first routed layout gave the top only 10 to 80 ps on those paths, which its
 port buffers and the 5% derate over about 480 ps of clock latency exceeded by
 3 to 10 ps (run 004), so the partition takes 35 to 40 ps less.
 
+16.1 Earliest arrivals
+----------------------
+
+The host bus and the broadcast bus reach a partition from registers on
+``clk``: the west partition's station, or for ``u_part0`` the top's input
+buffer and about 100 um of wire (the broadcast root for ``bc_in_``). Their
+earliest arrival is therefore not 0. The partition takes 10 ps on
+``pass_in_`` and 20 ps on ``bc_in_`` in both modes, which flat timing of run
+006 showed the top to give with margin (hold +19.84 and +55.48 ps at FF with
+0 ps), so that the partition pads its inputs for hold only as far as the
+path needs. The other inputs keep 0 ps.
+
+16.2 Budgets against flat timing
+--------------------------------
+
+The budgets were checked against the clock latencies that the layouts
+measure (run 007). The partition's registers see ``clk`` 224, 171 and 143 ps
+after its pin at SS, TT and FF, and the top's tree puts the partitions'
+registers 0 to 40 ps after its own (``partition_lag``). Each level's budget
+counts from the mean arrival at its own registers. Flat timing of both
+levels instead counts the strip's budgets from the register nearest the mean
+of all registers, which the partitions dominate. At the slow corner that
+reference stands about 35 ps after the top's own, so a path from the west
+pins into ``u_part0`` loses 35 ps in flat timing against the top's own
+sessions, and gains it the other way. With a 5% derate on each side of about
+340 ps of clock path that the two ends do not share, such a path also pays
+about 35 ps of derate that neither level alone sees in full. The budgets
+stay as in the table: the host bus's partition share is met in the
+partition's own run, and the top's layout flow repairs the host-bus inputs
+against a budget 35 ps larger than the 330 ps that sign-off holds it to.
+
 
 17. Metal and power
 ===================

@@ -12,74 +12,107 @@ level (`socorro_lpi`) and four instances of one hardened partition
 
 ![Top-level layout, west to east: top region with the staging column, u_part0 to u_part3](doc/images/socorro_lpi.png)
 
-The picture is the routed top level of run 006, drawn by
-`make readme-picture` (`flow/socorro_lpi/picture.tcl`).
+The picture is the routed strip of run 007 (commit 6e77ff4), drawn by
+`make readme-picture` with the supply grid hidden: the top's SRAMs and
+cells at the west end, the four partitions with their mirror SRAMs, the
+channels between them and the band of rows along the south edge. The
+partition alone is in [doc/images/lpi_part.png](doc/images/lpi_part.png).
+
+## Release 1.0
+
+Both levels pass sign-off on the layouts of run 007: `SIGNOFF PASS
+lpi_part` (28 checks) and `SIGNOFF PASS socorro_lpi` (30 checks, the
+`levels` check on the partition's signed-off GDS among them), and the
+project's own checks pass on the same layouts. The release procedure, one
+`make signoff` from a clean checkout of the release commit and `signoff run
+--release` on each level, has not been run yet, so release 1.0 is not
+declared signed off. The layouts were built by the committed flow, and a
+rebuild of the top from commit 6e77ff4 gave the same final DEF byte for
+byte.
+
+Delivered: the RTL and its self-checking testbench, the reference and
+protocol models, constraints by mode, the layout flow of both levels with
+its ECO stage, the sign-off configurations, the hand-off views (`make
+views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both
+levels, each checked to load), the bus plan generated from the signed-off
+layouts ([doc/bus_plan.rst](doc/bus_plan.rst)), the interface specification
+([doc/interface.rst](doc/interface.rst)) and the integration notes
+([doc/integration.rst](doc/integration.rst)).
+
+Known limitations:
+
+- The SRAMs have typical timing views only. Paths through them are derated
+  by 10% and their figures are estimates, as are the SRAM powers, which are
+  the specification's assumptions.
+- Sign-off's DRC runs on a sample of each layout's windows, and ASAP7 has no
+  LVS deck: the GDS is traced to the cells' pins. ASAP7 has no antenna rules.
+- The interface review against the RTL found behaviour that differs from the
+  plan without breaking the bench: a credit pulse at a full count followed by
+  a write two cycles later sets no error and leaves the port one credit over
+  the core's room, `stat_drained` falls when word 0 of a slot's next version
+  reaches the partition rather than when a port accepts it, and a binding
+  also waits for fetch and assembly to be idle. The RTL is frozen, so these
+  stand in the interface specification as the design behaves.
+- Three of the partition's 30 mutants and three of the top's survive: each
+  acts only in a state that the top level cannot produce (run 007 record).
+- A `make signoff` from a clean checkout of the release commit and the
+  `signoff run --release` runs were not made; run 007 judged the layouts
+  built from the commits it names, level by level, with `--record`.
 
 ## Targets and results
 
-The table holds the specification's targets against the figures measured on
-the layouts of run 006 ([runs/006_signoff.rst](runs/006_signoff.rst)),
-built from commit 25a554e (partition) and fd981ba (top); the frozen RTL of
-commit 9658a5f synthesizes to the same netlists. Timing is at the slow corner for setup and the fast
-corner for hold. Each figure comes from `signoff` or from the project's own
-check named in its row.
+The table holds the specification's targets against the figures measured
+on the layouts of run 007 ([runs/007_closure.rst](runs/007_closure.rst)),
+both built from commit 6e77ff4; the RTL is that of commit 9658a5f. Setup
+is at the slow corner and hold at the fast corner. Each figure comes from
+`signoff` or from the project's own check named in its row.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Main clock, setup at SS with OCV | 666.667 ps, 20 ps uncertainty | met at both levels (worst 0 ps, on the scan lockup latches, which borrow) | `signoff` slack, run 006 |
-| Hold at FF | 8 ps uncertainty | partition +6.06 ps, top met | `signoff` slack, run 006 |
-| Flat timing across both levels | closes | host bus into `u_part0` misses setup by 19.66 ps; every other bus meets; worst bus hold +17.34 ps (open) | `scripts/bus_plan.py`, [doc/bus_plan.rst](doc/bus_plan.rst) |
+| Main clock, setup at SS with OCV | 666.667 ps, 20 ps uncertainty | met at both levels in both modes (worst 0 ps on the scan lockup latches, which borrow) | `signoff` slack, run 007 |
+| Hold at FF | 8 ps uncertainty | partition +8.23 ps, top +4.89 ps | `signoff` slack, run 007 |
+| Flat timing across both levels | closes | closed in both modes at SS and FF: host bus +35.85 ps setup, +4.84 ps hold; worst setup 0 ps (lockup latches), worst hold +4.84 ps; every bus meets | `scripts/flat_timing.py`, [doc/bus_plan.rst](doc/bus_plan.rst) |
 | Modes | func, and shift at 200 MHz | both timed at SS and FF | `signoff` slack |
-| Broadcast latency, staging read to farthest port pin | at most 7 cycles | 7 cycles (6 registers) | `scripts/broadcast_depth.py` on the final netlists |
+| Broadcast latency, staging read to farthest port pin | at most 7 cycles | 7 cycles (6 registers) to the core pins of `u_part3` | `scripts/broadcast_depth.py` on the final netlists |
 | Pass-through bus | exactly 4 cycles | 4 | bench `passthrough_cycles` |
 | One 2 KB block to all 64 cores | 128 cycles | 128 | bench `block_cycles`, also with replay |
 | Port budgets and edges | as specified | in the SDC; pin sides pass | `signoff` sdc, `scripts/check_floorplan.py` |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | as specified | `signoff` routing, `scripts/check_floorplan.py` |
-| Partition utilization | 56% | 54.5% | `scripts/check_floorplan.py` on the final layout |
-| Channels between partitions | at most 12 um | 6.21 um (7.57 um staging column to `u_part0`) | `scripts/check_floorplan.py` |
-| SLVT share | at most 35% of cells | partition 11.1%, top 6.3% | `scripts/slvt_share.py` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition VDD 1.41%, VSS 1.53%; top VSS 2.25%; VSS sum 3.78% (open) | `signoff` ir, `scripts/ir_budget.py` |
-| Cells | about 69,000 per partition, 35,000 top | partition 40,685 synthesized, 57,782 finished; top 16,265 synthesized, 44,501 finished | synthesis and flow reports |
+| Partition utilization | 56% | 53.5% | `scripts/check_floorplan.py` on the final layout |
+| Channels between partitions | at most 12 um | 6.21 um (7.56 um staging column to `u_part0`) | `scripts/check_floorplan.py` |
+| SLVT share | at most 35% of cells | partition 14.8%, top 7.2% | `scripts/slvt_share.py` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition VDD 0.94%, VSS 0.48%; top VDD 1.81%, VSS 1.90%; sums VDD 2.76%, VSS 2.38% | `signoff` ir, `scripts/ir_budget.py` |
+| Cells | at most 82,000 per partition and 33,000 at the top, synthesized | partition 40,702 synthesized, 55,894 finished; top 16,265 synthesized, 44,704 finished | `signoff` size, `scripts/cell_classes.py` |
+| Die area | at most 24,865 um2 (partition), 135,560 um2 (top) | 24,865 um2 and 135,558 um2 | `signoff` goals |
 | SRAMs | 19 | 19 (4 in each partition, 3 at the top) | netlists |
 | Scan | 16 chains through every level | 16 chains of 4,457 to 4,462 flops, each shifts its pattern | `scripts/scan_shift.py` on the final netlists |
 
-
 ## Status
 
-Neither level is signed off. Run 006 judged both levels in full with
-`signoff`; the open items, with their figures, are in `signoff/pending`:
-
-- **Closed at both levels:** setup and hold in both modes at SS and FF with
-  extracted parasitics, clock trees and port skew, electrical limits, the
-  constraints and exceptions, equivalence of the final netlists with the
-  synthesized ones and with the RTL, clock-domain and reset crossings,
-  placement, the power grid, routing, LVS (ASAP7 has no LVS deck: the GDS
-  is traced to the cells' pins), the bench (12 runs, 128 cycles a block,
-  4 cycles on the host bus) and coverage (99.5% of lines, 99.0% of
-  branches). The top's DRC ran on 274 of its 1,368 windows, as the command
-  samples a large die.
-- **Open:** static IR drop at both levels (partition VSS 1.53% and VDD 1.41%
-  against its 1%, top VSS 2.25% against its 2%, so VSS adds to 3.78% against
-  the specification's 3%); mutants at the partition level (25 of 30 caught
-  against 26; the top's draw catches 28 of 30); flat timing across both
-  levels, where the host bus into `u_part0` misses setup by 19.66 ps while
-  each level meets its own budget; and the top's `levels` check, which waits
-  for the partition to pass. Gate-level simulation of the top failed in the
-  whole run on RTL assertions at a random start; the assertions now wait for
-  a reset, and a gate-level run alone on the same layouts passes.
+- **Closed at both levels (run 007):** setup and hold in both modes at SS
+  and FF with extracted parasitics, clock trees and port skew, electrical
+  limits, constraints and exceptions, equivalence of the final netlists
+  with the synthesized ones and with the RTL, clock-domain and reset
+  crossings, placement, the power grid and static IR drop within each
+  level's share, routing, DRC on the sampled windows, LVS, the bench (12
+  runs, 128 cycles a block, 4 cycles on the host bus), coverage (99.5% of
+  lines at the top, 100% in the partition), mutants (27 of 30 at each
+  level), gate-level simulation, faults, goals and the levels check.
+- **Closed by the project's own checks:** broadcast depth (7 cycles), SLVT
+  share, the sum of both levels' IR drop, flat timing across both levels in
+  both modes, scan shift through every chain, the floorplan and scan
+  targets, the hand-off views' load checks and the bus plan against the
+  specification's table.
+- **Open:** the release run (`make signoff` from a clean checkout and
+  `signoff run --release`); `signoff/pending` lists no open sign-off item.
 - **RTL freeze:** the RTL is frozen at commit 9658a5f (specification,
-  section 20). LAG_DEPTH is 5, the nearest to the planned size; the
-  partition synthesizes to 40,685 cells, well below the planned 69,000.
+  section 20) with LAG_DEPTH 5, the top of the architects' range.
 - **Bus plan:** [doc/bus_plan.rst](doc/bus_plan.rst), generated from the
-  layouts of run 006 by `make bus-plan`.
-- **Checks that are the project's own** (not `signoff`'s): the broadcast
-  register count, SLVT share, sum of both levels' IR drop, flat timing with
-  the bus plan, scan shift through every chain, the floorplan and scan
-  targets, and the flow checks of CI. ASAP7 has no antenna rules, so the
-  antenna check reads N/A.
+  layouts of run 007 by `make bus-plan`.
 
 The records of every run that decided something, failed ones too, are in
-[runs/](runs/runs.rst).
+[runs/](runs/runs.rst); the recorded sign-off figures are in
+`runs/signoff.csv`.
 
 ## Use
 
@@ -88,8 +121,8 @@ The records of every run that decided something, failed ones too, are in
 | `make test` | what CI runs (`.ci/run`): reference-model tests, bench, coverage and mutants, both levels through detailed routing, flow and floorplan checks, early sign-off, equivalence of the last netlists with the RTL |
 | `make model` | Murphi models of the replay rules and the slot life cycle (outside CI, about 3 minutes) |
 | `make layout` | both levels to GDS |
-| `make views` | hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty, netlist, SPEF and SDC |
-| `make signoff` | both levels from a clean build to GDS, `signoff run` on each, and the project's own checks |
+| `make views` | hand-off views of both levels in `build/handoff`, each checked to load |
+| `make signoff` | both levels from a clean build to GDS, `signoff run` on each, the project's own checks, and the bus plan from the signed-off layouts |
 
 Tools the project needs: the `signoff` command, which is the project's
 sign-off (only SIGNOFF PASS is signed off); OpenROAD and OpenSTA; KLayout with
@@ -102,15 +135,15 @@ go to `build/`, which may be a link to a cache folder.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review, protocol models |
+| `doc/` | specification, interface, integration notes, design review, bus plan, protocol models |
 | `rtl/` | SystemVerilog: `top/`, `part/`, and `common/` with the package and the SRAM, clock-gate and synchronizer wrappers |
 | `sim/macros/` | simulation models of the three SRAM macros |
 | `tb/` | self-checking testbench; runs are listed in `design.json` |
 | `model/` | reference model in Python and the Murphi models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and view scripts by level |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, finishing and view scripts by level |
 | `tools/` | everything that names the team's own tools |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations, locked limits and the list of open items |
-| `runs/` | table of runs and a record of each |
+| `scripts/` | the project's own checks and generators |
+| `signoff/` | sign-off configurations, locked limits, the bump feed points and the list of open items |
+| `runs/` | table of runs, a record of each, excerpts, drop maps and cell tables |
 | `tests/` | reference-model tests; `cases/` holds the bad inputs each own check is seen to fail on |
