@@ -803,9 +803,9 @@ def document(buses, sources, timing_note, unannotated):
     lines += [section, "=" * len(section), ""]
     lines.append(
         "Only func mode was timed for this plan, and only setup at the slow corner and hold at the fast "
-        "corner. Scan shift mode and the typical corner were not timed per bus. "
-        f"The flat sessions found {unannotated} drivers without parasitics, whose nets were timed without "
-        "wire parasitics. Paths that start or end at an SRAM rest on its typical-only view and are estimates. The layer "
+        "corner here; the flat timing check (make flat-timing) times both modes at both corners by bus. The "
+        f"typical corner was not timed. The flat sessions found {unannotated} drivers without parasitics, which "
+        "the flat timing check lists with their loads and fails on if one has a load. Paths that start or end at an SRAM rest on its typical-only view and are estimates. The layer "
         "shares leave out vias and pin access patches. A register that is reached from a pin only through "
         "logic other than buffers and inverters is not listed as a station, except the input registers of the "
         "partition, which sit behind one gate for their reset.")
