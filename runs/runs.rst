@@ -19,7 +19,7 @@ Run   Level         Stage        WNS        TNS       Hold      Overflow  DRC   
 005   socorro_lpi   sign-off     -2.1       -3.2      n/a       0         0      20.3% (top)  synchronous reset synchronizer
 006   lpi_part      sign-off     +0         0         +6.06     0         0      54.5%        open: IR 1.53%, mutants 25/30
 006   socorro_lpi   sign-off     +16.0      0         +4.54     0         0      19.4% (top)  open: IR 2.25%, flat -19.66 ps
-007   lpi_part      sign-off     +0         0         +8.23     0         0      53.5%      SIGNOFF PASS; IR 0.94%, SLVT tree
+007   lpi_part      sign-off     +0         0         +8.23     0         0      53.5%        SIGNOFF PASS; IR 0.94%, SLVT tree
 007   socorro_lpi   route        n/a        n/a       n/a       0         109    n/a          north-band M7 clear of core straps
-007   socorro_lpi   sign-off     +0   0         +4.89   0         0      21.5% (top)      SIGNOFF PASS; IR 1.90%, ECO
+007   socorro_lpi   sign-off     +0         0         +4.89     0         0      21.5% (top)  SIGNOFF PASS; IR 1.90%, ECO
 ====  ============  ===========  =========  ========  ========  ========  =====  ===========  ================================
