@@ -142,14 +142,14 @@ finished cells by class. The main classes are compared below.
 Class                   lpi_part  lpi_part  socorro_lpi  socorro_lpi
                         run 006   run 007   run 006      run 007
 ======================  ========  ========  ===========  ===========
-synthesized logic       39,339    39,570    16,224       16,217
-hold buffers            3,074     1,557     8,220        8,150
-port buffers            3,725     3,729     11,308       11,309
+synthesized logic       39,339    39,570    16,224       16,232
+hold buffers            3,074     1,557     8,220        7,635
+port buffers            3,725     3,729     11,308       11,308
 clock tree              1,257     937       432          427
 scan                    174       176       127          125
-other timing repair     6,812     6,524     3,684        4,388
+other timing repair     6,812     6,524     3,684        4,471
 tap and boundary        3,401     3,401     4,506        4,506
-finished                57,782    55,894    44,501       45,122
+finished                57,782    55,894    44,501       44,704
 ======================  ========  ========  ===========  ===========
 
 Most of the partition's hold buffers sat on scan links between leaves of
@@ -165,9 +165,10 @@ chains of hold buffers to about 250. What remains is on the inputs and
 outputs: the locked port budgets give every input and output a minimum
 delay of 0 ps from the mean clock arrival, and the top's AXI read data
 (``u_fetch``), descriptor (``u_desc_queue``) and core output paths take
-most of the top's hold buffers for it. The 35 ps host-bus margin added
-about 700. The port buffers are required by sign-off's electrical check,
-which wants a buffer at every port that switches: a layout without the
+most of the top's hold buffers for it. The 35 ps host-bus margin and the
+ECO stage's one hold cell added about 200. The port buffers are required by
+sign-off's electrical check, which wants a buffer at every port that
+switches: a layout without the
 top's output buffers behind the partitions' pins (9,744 fewer cells) failed
 it with ``5326 ports meet logic with no buffer or pad between``.
 
