@@ -401,3 +401,13 @@ and 10 (Registers).
 ``make views`` gathers the hand-off views of both levels in
 ``build/handoff``. Figures in them that rest on the SRAMs' typical-only views
 are estimates (section 7).
+
+Each level's abstract (LEF) and each corner's timing view (Liberty at SS, TT
+and FF) and parasitics are written from the final layout in a session of
+their own, with only that corner's libraries loaded: with several corners in
+one session the fast view takes the slow corner's clock-to-output delays and
+hides hold misses in the level above. The top's view of a corner reads the
+partition's view of the same corner. The views are written from the SDC
+without its driving cells, since a driving cell on ``clk`` would add its
+delay to every arc of the view. Each view is then read back in the timing
+tool, and each GDS merged with its cells, before the hand-off is complete.
