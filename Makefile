@@ -25,7 +25,7 @@ help:
 	@echo "make layout     both levels to GDS"
 	@echo "make views      hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make signoff    both levels from a clean build to GDS, sign-off and the project's own checks"
-	@echo "make release    after make signoff: the release bars on both levels, figures recorded"
+	@echo "make release    after make signoff: the release bars on both levels"
 
 # ---------------------------------------------------------------- reference model
 .PHONY: model-tests
@@ -93,18 +93,19 @@ signoff-socorro_lpi:
 # held to the specification's table.
 SIGNOFF_RUN ?= 008
 
-# Release 1.0: after make signoff, the release bars on each level, with the
-# figures recorded in runs/signoff.csv. Each run writes to a folder of its
-# own, so that the sign-off reports that the own checks read stay as they are.
+# Release 1.0: after make signoff, the release bars on each level. A release
+# run compares its figures with runs/signoff.csv and cannot record them. Each
+# run writes to a folder of its own, so that the sign-off reports that the
+# own checks read stay as they are.
 RELEASE_OUT ?= build/release
 .PHONY: release release-lpi_part release-socorro_lpi
 release: release-lpi_part release-socorro_lpi
 
 release-lpi_part:
-	signoff run signoff/lpi_part.toml --release --record -j 6 --out $(RELEASE_OUT)/lpi_part
+	signoff run signoff/lpi_part.toml --release -j 4 --out $(RELEASE_OUT)/lpi_part
 
 release-socorro_lpi:
-	signoff run signoff/socorro_lpi.toml --release --record -j 8 --out $(RELEASE_OUT)/socorro_lpi
+	signoff run signoff/socorro_lpi.toml --release -j 8 --out $(RELEASE_OUT)/socorro_lpi
 
 own-checks: check-depth check-slvt check-ir flat-timing scan-shift check-floorplan
 	$(MAKE) bus-plan BUS_PLAN_RUN=$(SIGNOFF_RUN) BUS_PLAN_COMMIT=$$(git rev-parse --short HEAD)
