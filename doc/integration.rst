@@ -18,8 +18,9 @@ Every measured figure in these notes names the run it comes from. The
 outline and the west, east and clock pins have not moved since run 006. The
 core port pins moved by at most 1.26 um in run 007, when the partition's M5
 straps widened, so the spans of section 2.3 hold to within that. The clock,
-scan, power and DRC figures are those of run 007, the layouts that sign-off
-judged last, whose record lists what it passed.
+scan, power and DRC figures are those of run 007. The release run 008
+rebuilt the same layouts byte for byte from a clean checkout and passed
+sign-off again, with the release bars; its record lists what it passed.
 
 The outline of the strip is listed below, in um from its south-west corner.
 
@@ -332,8 +333,8 @@ partition    51 of 255         0                     57,805      007
 9. Not checked
 ==============
 
-Both levels of run 007 passed sign-off (SIGNOFF PASS), and the project's own
-checks passed on them. The items below were not checked, or were checked only
+Both levels of runs 007 and 008 passed sign-off (SIGNOFF PASS, in run 008
+with the release bars too), and the project's own checks passed on them. The items below were not checked, or were checked only
 in part.
 
 * DRC outside the sampled windows and inside the SRAMs.

@@ -22,4 +22,6 @@ Run   Level         Stage        WNS        TNS       Hold      Overflow  DRC   
 007   lpi_part      sign-off     +0         0         +8.23     0         0      53.5%        SIGNOFF PASS; IR 0.94%, SLVT tree
 007   socorro_lpi   route        n/a        n/a       n/a       0         109    n/a          north-band M7 clear of core straps
 007   socorro_lpi   sign-off     +0         0         +4.89     0         0      21.5% (top)  SIGNOFF PASS; IR 1.90%, ECO
+008   lpi_part      release      +0         0         +8.23     0         0      53.5%        SIGNOFF PASS, release bars
+008   socorro_lpi   release      +0         0         +4.89     0         0      21.5% (top)  SIGNOFF PASS, release bars
 ====  ============  ===========  =========  ========  ========  ========  =====  ===========  ================================

@@ -12,7 +12,8 @@ level (`socorro_lpi`) and four instances of one hardened partition
 
 ![Top-level layout, west to east: top region with the staging column, u_part0 to u_part3](doc/images/socorro_lpi.png)
 
-The picture is the routed strip of run 007 (commit 6e77ff4), drawn by
+The picture is the routed strip of run 007 (commit 6e77ff4), which run 008
+rebuilt byte for byte from the release commit, drawn by
 `make readme-picture` with the supply grid hidden: the top's SRAMs and
 cells at the west end, the four partitions with their mirror SRAMs, the
 channels between them and the band of rows along the south edge. The
@@ -20,15 +21,17 @@ partition alone is in [doc/images/lpi_part.png](doc/images/lpi_part.png).
 
 ## Release 1.0
 
-Both levels pass sign-off on the layouts of run 007: `SIGNOFF PASS
-lpi_part` (28 checks) and `SIGNOFF PASS socorro_lpi` (30 checks, the
-`levels` check on the partition's signed-off GDS among them), and the
-project's own checks pass on the same layouts. The release procedure, one
-`make signoff` from a clean checkout of the release commit and `signoff run
---release` on each level, has not been run yet, so release 1.0 is not
-declared signed off. The layouts were built by the committed flow, and a
-rebuild of the top from commit 6e77ff4 gave the same final DEF byte for
-byte.
+Release 1.0 is signed off. Run 008 ([runs/008_release.rst](runs/008_release.rst))
+took a clean clone of the release commit 22e3149 through `make signoff`:
+both levels rebuilt from the RTL to GDS, `SIGNOFF PASS lpi_part` (29
+checks), `SIGNOFF PASS socorro_lpi` (31 checks, the `levels` check on the
+partition's GDS among them), and every own check of the project, ending
+with the bus plan generated from these layouts and matched against the
+specification's table. `make release` then ran `signoff run --release` on
+each level: SIGNOFF PASS at both. The rebuilt layouts are byte for byte
+those of run 007 (final DEF of each level and the partition's timing
+views), so the figures below are the same in both runs. `signoff/pending`
+is empty.
 
 Delivered: the RTL and its self-checking testbench, the reference and
 protocol models, constraints by mode, the layout flow of both levels with
@@ -44,8 +47,9 @@ Known limitations:
 - The SRAMs have typical timing views only. Paths through them are derated
   by 10% and their figures are estimates, as are the SRAM powers, which are
   the specification's assumptions.
-- Sign-off's DRC runs on a sample of each layout's windows, and ASAP7 has no
-  LVS deck: the GDS is traced to the cells' pins. ASAP7 has no antenna rules.
+- Sign-off's DRC runs on a sample of each layout's windows (51 of 255 in
+  the partition, 274 of 1,368 at the top), and ASAP7 has no LVS deck: the
+  GDS is traced to the cells' pins. ASAP7 has no antenna rules.
 - The interface review against the RTL found behaviour that differs from the
   plan without breaking the bench: a credit pulse at a full count followed by
   a write two cycles later sets no error and leaves the port one credit over
@@ -55,22 +59,24 @@ Known limitations:
   stand in the interface specification as the design behaves.
 - Three of the partition's 30 mutants and three of the top's survive: each
   acts only in a state that the top level cannot produce (run 007 record).
-- A `make signoff` from a clean checkout of the release commit and the
-  `signoff run --release` runs were not made; run 007 judged the layouts
-  built from the commits it names, level by level, with `--record`.
+- Flat timing across the levels was run at SS and FF; the typical corner
+  was not timed flat.
 
 ## Targets and results
 
 The table holds the specification's targets against the figures measured
-on the layouts of run 007 ([runs/007_closure.rst](runs/007_closure.rst)),
-both built from commit 6e77ff4; the RTL is that of commit 9658a5f. Setup
+on the layouts of the release run 008 ([runs/008_release.rst](runs/008_release.rst)),
+built from the release commit 22e3149; the RTL is that of commit 9658a5f.
+The layouts are those of run 007 ([runs/007_closure.rst](runs/007_closure.rst)),
+built then from commit 6e77ff4, byte for byte, and each figure is the same
+in both runs. Setup
 is at the slow corner and hold at the fast corner. Each figure comes from
 `signoff` or from the project's own check named in its row.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Main clock, setup at SS with OCV | 666.667 ps, 20 ps uncertainty | met at both levels in both modes (worst 0 ps on the scan lockup latches, which borrow) | `signoff` slack, run 007 |
-| Hold at FF | 8 ps uncertainty | partition +8.23 ps, top +4.89 ps | `signoff` slack, run 007 |
+| Main clock, setup at SS with OCV | 666.667 ps, 20 ps uncertainty | met at both levels in both modes (worst 0 ps on the scan lockup latches, which borrow) | `signoff` slack, run 008 |
+| Hold at FF | 8 ps uncertainty | partition +8.23 ps, top +4.89 ps | `signoff` slack, run 008 |
 | Flat timing across both levels | closes | closed in both modes at SS and FF: host bus +35.85 ps setup, +4.84 ps hold; worst setup 0 ps (lockup latches), worst hold +4.84 ps; every bus meets | `scripts/flat_timing.py`, [doc/bus_plan.rst](doc/bus_plan.rst) |
 | Modes | func, and shift at 200 MHz | both timed at SS and FF | `signoff` slack |
 | Broadcast latency, staging read to farthest port pin | at most 7 cycles | 7 cycles (6 registers) to the core pins of `u_part3` | `scripts/broadcast_depth.py` on the final netlists |
@@ -89,7 +95,7 @@ is at the slow corner and hold at the fast corner. Each figure comes from
 
 ## Status
 
-- **Closed at both levels (run 007):** setup and hold in both modes at SS
+- **Closed at both levels (run 008, with the release bars):** setup and hold in both modes at SS
   and FF with extracted parasitics, clock trees and port skew, electrical
   limits, constraints and exceptions, equivalence of the final netlists
   with the synthesized ones and with the RTL, clock-domain and reset
@@ -103,12 +109,11 @@ is at the slow corner and hold at the fast corner. Each figure comes from
   both modes, scan shift through every chain, the floorplan and scan
   targets, the hand-off views' load checks and the bus plan against the
   specification's table.
-- **Open:** the release run (`make signoff` from a clean checkout and
-  `signoff run --release`); `signoff/pending` lists no open sign-off item.
+- **Open:** nothing; `signoff/pending` lists no item.
 - **RTL freeze:** the RTL is frozen at commit 9658a5f (specification,
   section 20) with LAG_DEPTH 5, the top of the architects' range.
 - **Bus plan:** [doc/bus_plan.rst](doc/bus_plan.rst), generated from the
-  layouts of run 007 by `make bus-plan`.
+  layouts of run 008 by `make signoff`.
 
 The records of every run that decided something, failed ones too, are in
 [runs/](runs/runs.rst); the recorded sign-off figures are in
@@ -123,6 +128,7 @@ The records of every run that decided something, failed ones too, are in
 | `make layout` | both levels to GDS |
 | `make views` | hand-off views of both levels in `build/handoff`, each checked to load |
 | `make signoff` | both levels from a clean build to GDS, `signoff run` on each, the project's own checks, and the bus plan from the signed-off layouts |
+| `make release` | after `make signoff`: `signoff run --release` on each level, into `build/release` |
 
 Tools the project needs: the `signoff` command, which is the project's
 sign-off (only SIGNOFF PASS is signed off); OpenROAD and OpenSTA; KLayout with
