@@ -34,10 +34,12 @@ check-slvt:
 check-ir:
 	$(PYTHON) scripts/ir_budget.py --partition $(PART_REPORT) --top $(TOP_REPORT)
 
-FLAT_OUT ?= build/flat
+# Six flat sessions of several GB each, three at a time in two even rounds
+FLAT_OUT  ?= build/flat
+FLAT_JOBS ?= 3
 flat-timing: build/checks/flat_timing_case.txt
 	$(PYTHON) scripts/flat_timing.py --top $(FINAL_TOP_NETLIST) --partition $(FINAL_PART_NETLIST) \
-	  --top-parasitics $(TOP_PARASITICS) --partition-parasitics $(PART_PARASITICS) --out $(FLAT_OUT)
+	  --top-parasitics $(TOP_PARASITICS) --partition-parasitics $(PART_PARASITICS) --jobs $(FLAT_JOBS) --out $(FLAT_OUT)
 
 # The check must reject a slow path between partitions and a net with loads
 # that the SPEF does not annotate.
@@ -50,10 +52,13 @@ build/checks/flat_timing_case.txt: scripts/flat_timing.py scripts/flat_timing.tc
 	  --no-spef --out build/checks/flat_long_path > $@.new
 	grep -q "^FAIL flat_timing: func/slow: broadcast bus setup slack -333.92 ps" $@.new
 	grep -q "^FAIL flat_timing: shift/slow: setup slack -333.92 ps" $@.new
+	grep -q "^FAIL flat_timing: func/typical: broadcast bus setup slack -5.18 ps" $@.new
+	grep -q "^FAIL flat_timing: shift/typical: setup slack -5.18 ps" $@.new
 	! $(flat_case) --top tests/cases/flat_timing_unannotated_top.v --partition tests/cases/flat_timing_unannotated_part.v \
 	  --top-parasitics tests/cases/flat_timing_unannotated_top.spef \
 	  --partition-parasitics tests/cases/flat_timing_unannotated_part.spef --out build/checks/flat_unannotated >> $@.new
-	grep -q "^band_drive/Y .* FAIL: the SPEF misses 1 of its 1 loads, first u_part1/station/D" $@.new
+	grep -q "^Drivers without parasitics: .*func/typical 2, .*shift/typical 2" $@.new
+	grep -q "^band_drive/Y .* FAIL: the SPEF misses 1 of its 1 loads, first u_part1/station/D$$" $@.new
 	grep -q "^spare_in .* accepted: no load pin" $@.new
 	grep -q "^FAIL flat_timing: drivers left without wire parasitics: 1" $@.new
 	@mv $@.new $@

@@ -13,8 +13,8 @@ import sys
 import time
 
 MODES = ["func", "shift"]
-CORNERS = ["slow", "fast"]
-SPEF_NAMES = {"slow": "SS", "fast": "FF"}
+CORNERS = ["slow", "typical", "fast"]
+SPEF_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 DEFAULT_COMMAND = "sta -no_splash -threads 1 -exit"
 SCRIPT_DIRECTORY = os.path.dirname(os.path.abspath(__file__))
 SCRIPT = os.path.join(SCRIPT_DIRECTORY, "bus_timing.tcl")
@@ -49,9 +49,9 @@ def arguments():
     parser.add_argument("--top", default="build/signoff/socorro_lpi/layout/final.v")
     parser.add_argument("--partition", default="build/signoff/lpi_part/layout/final.v")
     parser.add_argument("--top-parasitics", default="build/signoff/socorro_lpi/parasitics",
-                        help="folder of SS.spef and FF.spef, or one SPEF for both corners")
+                        help="folder of SS.spef, TT.spef and FF.spef, or one SPEF for every corner")
     parser.add_argument("--partition-parasitics", default="build/signoff/lpi_part/parasitics",
-                        help="folder of SS.spef and FF.spef, or one SPEF for both corners")
+                        help="folder of SS.spef, TT.spef and FF.spef, or one SPEF for every corner")
     parser.add_argument("--no-spef", action="store_true",
                         help="time without parasitics and with ideal clocks, to try the sessions on early netlists")
     parser.add_argument("--constraints", default="constraints/socorro_lpi_{mode}.sdc", help="top SDC of each {mode}")
@@ -97,7 +97,7 @@ def tcl_words(text):
 
 
 def spef_path(location, corner):
-    # A folder holds one SPEF a corner; a single file serves both corners.
+    # A folder holds one SPEF a corner; a single file serves every corner.
     if os.path.isfile(location):
         return location
     return os.path.join(location, SPEF_NAMES[corner] + ".spef")
@@ -260,17 +260,17 @@ def main():
 
     # Whole design
     lines += ["", "Worst slack of the whole design, ps", "",
-              f"{'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>10} {'hold TNS':>11}  "
+              f"{'mode':<6} {'corner':<7} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>10} {'hold TNS':>11}  "
               f"{'blocks':>6} {'time':>6}"]
     failures = []
     timed = []
     for mode, corner, figures, error, seconds in results:
         if error:
-            lines.append(f"{mode:<6} {corner:<6} {'-':>10} {'-':>11} {'-':>10} {'-':>11}  {'-':>6} {seconds:>5.0f}s")
+            lines.append(f"{mode:<6} {corner:<7} {'-':>10} {'-':>11} {'-':>10} {'-':>11}  {'-':>6} {seconds:>5.0f}s")
             failures.append(f"{mode}/{corner}: {error}")
             continue
         timed.append((mode, corner, figures))
-        lines.append(f"{mode:<6} {corner:<6} {figures['setup_wns']:>10.2f} {figures['setup_tns']:>11.2f} "
+        lines.append(f"{mode:<6} {corner:<7} {figures['setup_wns']:>10.2f} {figures['setup_tns']:>11.2f} "
                      f"{figures['hold_wns']:>10.2f} {figures['hold_tns']:>11.2f}  {figures['blocks']:>6} "
                      f"{seconds:>5.0f}s")
         for check in ("setup", "hold"):
@@ -280,12 +280,12 @@ def main():
 
     # Worst slack by bus
     lines += ["", "Worst slack of the paths through each bus, ps", "",
-              f"{'bus':<10} {'pins':>5} {'mode':<6} {'corner':<6} {'setup':>9} {'hold':>9}  worst setup path"]
+              f"{'bus':<10} {'pins':>5} {'mode':<6} {'corner':<7} {'setup':>9} {'hold':>9}  worst setup path"]
     for bus in options.buses:
         for mode, corner, figures in timed:
             setup = figures["buses"].get((bus, "max"), ("missing", "-", ""))
             hold = figures["buses"].get((bus, "min"), ("missing", "-", ""))
-            lines.append(f"{bus:<10} {setup[1]:>5} {mode:<6} {corner:<6} {slack_text(setup[0]):>9} "
+            lines.append(f"{bus:<10} {setup[1]:>5} {mode:<6} {corner:<7} {slack_text(setup[0]):>9} "
                          f"{slack_text(hold[0]):>9}  {setup[2] or '-'}")
             if setup[1] in ("0", "-"):
                 failures.append(f"{mode}/{corner}: {bus} bus, no pins match {' '.join(BUSES[bus])}")
@@ -308,7 +308,7 @@ def main():
               "registers, in each session.", ""]
     for mode, corner, figures in timed:
         for entry in figures["reference"] or [["none", "-", "-"]]:
-            lines.append(f"{mode:<6} {corner:<6} {entry[0]:<56} {entry[1]}:{entry[2]}")
+            lines.append(f"{mode:<6} {corner:<7} {entry[0]:<56} {entry[1]}:{entry[2]}")
 
     # Partition mode constants
     for mode, corner, figures in timed:

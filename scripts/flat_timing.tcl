@@ -22,9 +22,9 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 set lib_dir $platform/lib/NLDM
 
 # ---------------------------------------------------------------- libraries
-# One corner a session: slow takes SS cells, fast FF. The SRAMs have a typical
-# view only, which both corners take.
-set process [dict get {slow SS fast FF} $corner]
+# One corner a session: slow takes SS cells, typical TT, fast FF. The SRAMs
+# have a typical view only, which every corner takes.
+set process [dict get {slow SS typical TT fast FF} $corner]
 foreach flavour {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz
