@@ -4,10 +4,11 @@
 
 SYNTH_THREADS := 4
 PNR_THREADS   := 8
-SIM_THREADS   := 4
 EQUIV_THREADS := 4
 
 SYNTH := gatesyn tools/synth.tcl -threads $(SYNTH_THREADS)
 PNR   := laypnr -no_splash -threads $(PNR_THREADS) -exit
-SIM   := poppy sim --threads $(SIM_THREADS)
 EQUIV := eqcheck --config
+
+# one testbench run, with {list} and {top} filled in by scripts/survivor_probe.py
+BENCH_SIM := poppy sim --threads 1 --timescale 1ns/1ps +incdir+tb -f {list} --top {top}
