@@ -56,6 +56,7 @@ module lpi_tb;
   logic [63:0]    core_wlast;
   logic [8191:0]  core_wdata;
   logic [63:0]    core_credit;
+  logic           scan_mode = 1'b0;
   logic [15:0]    scan_out;
 
   socorro_lpi dut (
@@ -96,7 +97,7 @@ module lpi_tb;
     .core_wdata     (core_wdata),
     .core_credit    (core_credit),
     .scan_en        (1'b0),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_in        (16'h0000),
     .scan_out       (scan_out)
   );
@@ -204,9 +205,14 @@ module lpi_tb;
   // ==========================================================================
 
   // handshake outputs change only at a rising clock edge, in reset too
-  always @(desc_ready or cpl_ready or reg_ack or core_wvalid or m_axi_arvalid or m_axi_rready)
+  always @(desc_ready or cpl_ready or reg_ack or core_wvalid)
     if (cycle > 1 && $realtime != edge_time)
       fail($sformatf("a handshake output changed between clock edges at %0t", $realtime));
+
+  // In scan mode the AXI handshakes are gated by rst_n itself.
+  always @(m_axi_arvalid or m_axi_rready)
+    if (cycle > 1 && $realtime != edge_time && !(reset_bypassed && !rst_n))
+      fail($sformatf("an AXI handshake output changed between clock edges at %0t", $realtime));
 
   // Edges are counted from the fall of rst_n, and each output is sampled just
   // after the edge at which it is due low. The masters check their own
@@ -920,11 +926,55 @@ module lpi_tb;
     core_dead[12] = 1'b0;
     wait_delivered();
 
-    // all slots again
+    // replay across all eight slots
     u_reg.write(REG_SLOT_LIMIT, 32'd8);
+    replay_across_slots();
+
+    // all slots again
     for (int i = 0; i < 12; i++)
       void'(send(random_pointer(), test_rng.range(0, MAX_ARG_BYTES), random_mask()));
     finish_run('0);
+  endtask
+
+  // Completions are held until eight short blocks have taken slots 0 to 7,
+  // so that the blocks a port replays in turn lie in every pair of slots,
+  // bit 2 of the slot number included. The ports of a partition stall for
+  // lengths one cycle apart and so reach the end of a replayed block at
+  // every offset from the next block's first word. Every third block
+  // leaves out the cores of one partition, whose mirror still takes it.
+  localparam int SLOT_ROUNDS = 4;
+
+  task automatic replay_across_slots();
+    logic [31:0] grids [NUM_SLOTS];
+    logic [63:0] mask;
+    int          first;
+    int          part;
+    wait_delivered();
+    wait_completions();
+    completion_policy = 0;
+    for (int round = 0; round < SLOT_ROUNDS; round++) begin
+      wait_status_idle();
+      core_setup(0, 0, 0);
+      first = blocks.size() - epoch_base;
+      for (int c = 0; c < core_count; c++)
+        set_stall(c, first, 1 + round, 6 + 3 * round + c % CORES_PER_PART);
+      part = round % NUM_PARTS;
+      for (int i = 0; i < NUM_SLOTS; i++) begin
+        mask = '1;
+        if (i % 3 == 2)
+          mask[CORES_PER_PART * part +: CORES_PER_PART] = '0;
+        grids[i] = send(random_pointer(), 16 * test_rng.range(0, 24), mask);
+      end
+      wait_delivered();
+      for (int i = 0; i < NUM_SLOTS; i++)
+        if (find_grid(grids[i]).slot != 3'(i))
+          fail($sformatf("block %0d of a round took slot %0d with every slot free, expected slot %0d",
+                         i, find_grid(grids[i]).slot, i));
+      for (int i = 0; i < NUM_SLOTS; i++)
+        complete(grids[i]);
+      wait_completions();
+    end
+    completion_policy = 1;
   endtask
 
   // ---------------------------------------------------------------- enable
@@ -1040,6 +1090,31 @@ module lpi_tb;
     if (!find_grid(grids[2]).done_mask[1])
       fail($sformatf("core 1 did not take grid 0x%08h after its enable was set", grids[2]));
 
+    // every core cleared and set again while full blocks follow back to
+    // back, so the station holds a word for each port from the set on; each
+    // core falls into replay in the first block that it takes after the set
+    grids.delete();
+    wait_cycles(20);
+    first = blocks.size() - epoch_base + 2;
+    for (int c = 0; c < core_count; c++)
+      set_stall(c, first, 20, 40);
+    for (int i = 0; i < 5; i++)
+      grids.push_back(send(random_pointer(), MAX_ARG_BYTES));
+    wait_word(0, grids[0], 30);
+    u_reg.write(REG_ENABLE_LO, 32'd0);
+    u_reg.write(REG_ENABLE_HI, 32'd0);
+    wait_cycles(150);
+    u_reg.write(REG_ENABLE_LO, 32'hffff_ffff);
+    u_reg.write(REG_ENABLE_HI, 32'hffff_ffff);
+    wait_seen(grids[4]);
+    for (int waited = 0; waited < 2000 && find_grid(grids[4]).done_mask != '1; waited++)
+      @(posedge clk);
+    wait_delivered();
+    for (int c = 0; c < core_count; c++)
+      for (int i = 2; i < 5; i++)
+        if (!find_grid(grids[i]).done_mask[c])
+          fail($sformatf("core %0d did not take grid 0x%08h after its enable was set", c, grids[i]));
+
     // an extra credit pulse at a full count sets the core's credit error
     wait_cycles(20);
     if (core_held[60] != 0 || core_credits_pending[60] != 0)
@@ -1104,6 +1179,28 @@ module lpi_tb;
     u_reg.write(REG_CREDIT_LO, 32'd1 << 8);
   endtask
 
+  // In scan mode rst_n bypasses the synchronizer. The masters then expect
+  // every reset edge two edges earlier, and scan_mode stays high until the
+  // logic has left reset, so that only the bypass can have reset it.
+  task automatic scan_mode_reset();
+    u_reg.write(REG_SLOT_LIMIT, 32'd5);
+    u_reg.write(REG_ENABLE_HI, 32'h0f0f_0f0f);
+    u_reg.expect_value(REG_ENABLE_HI, 32'h0f0f_0f0f, '1, "ENABLE_HI before a reset in scan mode");
+    wait_cycles(ENABLE_WINDOW);
+    #(period_ns * 0.5);
+    scan_mode      = 1'b1;
+    reset_bypassed = 1'b1;
+    wait_cycles(2);
+    pulse_reset(0.35);
+    wait_cycles(8);
+    #(period_ns * 0.5);
+    scan_mode      = 1'b0;
+    reset_bypassed = 1'b0;
+    u_reg.expect_value(REG_SLOT_LIMIT, 32'd8, '1, "SLOT_LIMIT after a reset in scan mode");
+    u_reg.expect_value(REG_ENABLE_HI, 32'hffff_ffff, '1, "ENABLE_HI after a reset in scan mode");
+    u_reg.expect_value(REG_LAUNCHES, 32'd0, '1, "LAUNCHES after a reset in scan mode");
+  endtask
+
   task automatic run_reset();
     logic [31:0] grids [$];
     core_setup(1, 10, 4);
@@ -1162,6 +1259,11 @@ module lpi_tb;
       grids.push_back(send(random_pointer(), MAX_ARG_BYTES));
     wait_word(40, grids[$ - 2], 50);
     reset_and_restart(0.45);
+
+    // reset in scan mode
+    wait_delivered();
+    wait_completions();
+    scan_mode_reset();
 
     // reset at the minimum length right after another
     pulse_reset(0.7);

@@ -15,6 +15,7 @@ module lpi_tb_cpl_source
 
   int           edges_in_reset;
   int           edges_since_reset;
+  int           bypass;
   int           sent;
 
   initial begin
@@ -27,9 +28,10 @@ module lpi_tb_cpl_source
     completion_t entry;
 
     edges_in_reset = rst_n ? 0 : edges_in_reset + 1;
-    if (!rst_n && edges_in_reset > 3 && cpl_ready)
+    bypass         = reset_bypassed ? BYPASS_EDGES : 0;
+    if (!rst_n && edges_in_reset > 3 - bypass && cpl_ready)
       fail($sformatf("cpl_ready still high after edge %0d of reset", edges_in_reset - 1));
-    if (rst_n && edges_since_reset < 4 && cpl_ready)
+    if (rst_n && edges_since_reset < 4 - bypass && cpl_ready)
       fail($sformatf("cpl_ready rose at edge %0d after rst_n rose", edges_since_reset));
     edges_since_reset = rst_n ? edges_since_reset + 1 : 0;
 

@@ -18,6 +18,7 @@ module lpi_tb_desc_source
   int            gap;
   int            edges_in_reset;
   int            edges_since_reset;
+  int            bypass;
   int            discarded;
   int            discarded_at_third;
 
@@ -37,9 +38,10 @@ module lpi_tb_desc_source
 
     // ready timing at reset
     edges_in_reset = rst_n ? 0 : edges_in_reset + 1;
-    if (!rst_n && edges_in_reset > 3 && desc_ready)
+    bypass         = reset_bypassed ? BYPASS_EDGES : 0;
+    if (!rst_n && edges_in_reset > 3 - bypass && desc_ready)
       fail($sformatf("desc_ready still high after edge %0d of reset", edges_in_reset - 1));
-    if (rst_n && edges_since_reset < 4 && desc_ready)
+    if (rst_n && edges_since_reset < 4 - bypass && desc_ready)
       fail($sformatf("desc_ready rose at edge %0d after rst_n rose", edges_since_reset));
     edges_since_reset = rst_n ? edges_since_reset + 1 : 0;
 

@@ -14,6 +14,11 @@ package lpi_tb_pkg;
   int            reset_count;
   int            reset_cycle;
 
+  // In scan mode the synchronizer passes rst_n straight through, and every
+  // edge of the reset sequence comes two edges earlier.
+  bit            reset_bypassed;
+  localparam int BYPASS_EDGES = 2;
+
   localparam int ERROR_PRINT_LIMIT = 30;
   localparam int ERROR_STOP_LIMIT  = 200;
 

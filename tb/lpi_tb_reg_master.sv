@@ -43,6 +43,7 @@ module lpi_tb_reg_master
   bit           ack_before;
   int           edges_in_reset;
   int           edges_since_reset;
+  int           bypass;
 
   initial begin
     reg_req   = 1'b0;
@@ -54,9 +55,10 @@ module lpi_tb_reg_master
   // ---------------------------------------------------------------- protocol checks
   always @(posedge clk) begin
     edges_in_reset = rst_n ? 0 : edges_in_reset + 1;
-    if (!rst_n && edges_in_reset > 3 && reg_ack)
+    bypass         = reset_bypassed ? BYPASS_EDGES : 0;
+    if (!rst_n && edges_in_reset > 3 - bypass && reg_ack)
       fail($sformatf("reg_ack still high after edge %0d of reset", edges_in_reset - 1));
-    if (rst_n && edges_since_reset < 4 && reg_ack)
+    if (rst_n && edges_since_reset < 4 - bypass && reg_ack)
       fail($sformatf("reg_ack rose at edge %0d after rst_n rose", edges_since_reset));
     if (rst_n && reg_ack && !reg_req)
       fail("reg_ack without a request");
