@@ -42,6 +42,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops, lockup latches and chains are added by the layout flow"
 
+# --------------------------------------------------------------- benches
+# The top's testbench reaches the partition only through the broadcast root,
+# which holds word 0 on the idle bus. This one drives the partition's pins
+# under the partition's own input rules, with noise on the idle bus.
+[[extra_bench]]
+top      = "lpi_part_tb"
+files    = ["tb/lpi_part_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # ---------------------------------------------------------- port budgets
 # The partition's own budgets, set in the specification from the floorplan.
 # The buses' earliest arrivals are those of the registers that drive them.
