@@ -22,6 +22,7 @@ help:
 	@echo "make test       what CI runs: model tests, bench and mutants, both levels to detailed routing,"
 	@echo "                flow and floorplan checks, early sign-off and equivalence"
 	@echo "make model      Murphi models of the replay rules and slot life cycle (outside CI)"
+	@echo "make survivor-probe  bench runs with counters for the states the surviving mutants need (outside CI)"
 	@echo "make layout     both levels to GDS"
 	@echo "make views      hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make signoff    both levels from a clean build to GDS, sign-off and the project's own checks"

@@ -130,3 +130,26 @@ cell-classes: build/checks/cell_classes_case.txt
 	  --report $(CELL_PART_REPORT) --table $(CELL_OUT)/lpi_part.txt --csv $(CELL_OUT)/lpi_part.csv
 	$(PYTHON) scripts/cell_classes.py --def $(CELL_TOP_DEF) --netlist $(CELL_TOP_NETLIST) \
 	  --report $(CELL_TOP_REPORT) --table $(CELL_OUT)/socorro_lpi.txt --csv $(CELL_OUT)/socorro_lpi.csv
+
+# ---------------------------------------------------------------- survivor probe
+# Counters bound into the mirror and the replay scheduler over every bench run,
+# for the states that the mutants surviving release 1.0 need. The check must
+# reject a lag buffer of one entry and a broadcast root that idles on a word
+# of bank 3.
+SURVIVOR_OUT   ?= build/survivors
+survivor_probe = $(PYTHON) scripts/survivor_probe.py --simulator "$(BENCH_SIM)"
+survivor_lag   = --replace rtl/part/lpi_part.sv "parameter int LAG_DEPTH = 5" "parameter int LAG_DEPTH = 1"
+survivor_idle  = --replace rtl/top/lpi_bcast_root.sv "issue_word_q  <= word_q;" \
+  "issue_word_q  <= send_q ? word_q : 7'd3;"
+
+build/checks/survivor_probe_case.txt: scripts/survivor_probe.py $(wildcard tests/survivors/*)
+	@mkdir -p $(@D)
+	! $(survivor_probe) --runs "+test=slots" $(survivor_lag) --out build/checks/survivor_lag > $@.new
+	grep -q "^FAIL survivor_probe: replay_starts_lag_empty [1-9][0-9]*: " $@.new
+	! $(survivor_probe) --runs "+test=workload" $(survivor_idle) --out build/checks/survivor_idle >> $@.new
+	grep -q "^FAIL survivor_probe: idle_word_bank3 [1-9][0-9]*: " $@.new
+	@mv $@.new $@
+
+.PHONY: survivor-probe
+survivor-probe: build/checks/survivor_probe_case.txt
+	$(survivor_probe) --out $(SURVIVOR_OUT)
