@@ -803,8 +803,8 @@ def document(buses, sources, timing_note, unannotated):
     lines += [section, "=" * len(section), ""]
     lines.append(
         "Only func mode was timed for this plan, and only setup at the slow corner and hold at the fast "
-        "corner here; the flat timing check (make flat-timing) times both modes at both corners by bus. The "
-        f"typical corner was not timed. The flat sessions found {unannotated} drivers without parasitics, which "
+        "corner here; the flat timing check (make flat-timing) times both modes at the slow, typical and fast "
+        f"corners by bus. The flat sessions found {unannotated} drivers without parasitics, which "
         "the flat timing check lists with their loads and fails on if one has a load. Paths that start or end at an SRAM rest on its typical-only view and are estimates. The layer "
         "shares leave out vias and pin access patches. A register that is reached from a pin only through "
         "logic other than buffers and inverters is not listed as a station, except the input registers of the "
