@@ -345,7 +345,13 @@ in part.
   package and the bumps themselves.
 * SRAM timing and power beyond the typical views and the assumed powers.
 * Reset and clock crossings in shift mode, and the scan capture cycle.
-* The typical corner in flat timing across the levels.
+
+Flat timing across the levels was run at the typical corner too in run 009,
+on the same layouts, and passes in both modes (worst hold +11.88 ps in func
+mode). Run 009 also added bench cases and a partition bench for the mutants
+that survived 1.0. Three mutants in the replay scheduler remain that act
+only from a power-up value of the slots' last-word register, which has no
+reset, so no bench can show them.
 
 
 10. Interfaces to neighbours

@@ -547,6 +547,10 @@ and ``core_wvalid`` are low, and ``pass_out_valid`` is known when
 ``pass_in_valid`` was known in the last four cycles. The registers hold their
 reset values.
 
+With ``scan_mode`` high the reset synchronizer passes ``rst_n`` straight
+through, so every edge in the table above comes two edges earlier, and
+``m_axi_arvalid`` and ``m_axi_rready`` fall as soon as ``rst_n`` falls.
+
 
 12. Requests that meet
 ======================

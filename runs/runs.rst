@@ -25,3 +25,7 @@ Run   Level         Stage        WNS        TNS       Hold      Overflow  DRC   
 008   lpi_part      release      +0         0         +8.23     0         0      53.5%        SIGNOFF PASS, release bars
 008   socorro_lpi   release      +0         0         +4.89     0         0      21.5% (top)  SIGNOFF PASS, release bars
 ====  ============  ===========  =========  ========  ========  ========  =====  ===========  ================================
+
+Run 009 made no layout. It changed only the bench and the project's own
+checks, judged on the layouts of run 008, and its record is
+``009_bench.rst``.
