@@ -9,6 +9,13 @@ a bench case that drives it there where it can. Only the bench changed, with
 two own checks beside it. The RTL is still that of commit 9658a5f, and the
 constraints, the flow and the layouts are those of release 1.0.
 
+The README of release 1.0 said that each survivor acts only in a state
+that the top level cannot produce, and pointed to run 007's record, which
+does not make that case. The claim was wrong for two of the top's
+survivors, 21 and 101, whose states the top's ports can produce and which
+the new bench cases catch, and for the partition's survivor 6, which acts
+at the partition's own pins. The README now says what this record shows.
+
 1. Changes
 ==========
 
