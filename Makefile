@@ -60,7 +60,9 @@ early: early-lpi_part early-socorro_lpi
 
 equiv: equiv-lpi_part equiv-socorro_lpi
 
-test: model-tests bench mutants
+# The mutants take longer than both benches together, so they run beside them.
+test:
+	$(MAKE) -j 3 model-tests bench mutants
 	$(MAKE) route
 	$(MAKE) flow-checks early equiv
 
