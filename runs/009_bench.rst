@@ -232,6 +232,11 @@ No figure that ``runs/signoff.csv`` records moved: the bench figures are the
 same, and the power comes from the workload run, which did not change. No
 ``--record`` run was made.
 
+CI (``.ci/run``, ``make test``) passes in a clean clone with an empty home
+folder: in 31 min 7 s at commit 844170e, against the 30 minutes that CI aims
+at, and in 26 min 54 s at commit 3b29c21, which runs the mutants beside the
+two bench checks instead of after them.
+
 ``make survivor-probe`` passes on this bench (``runs/excerpts/009_survivor_probe.txt``);
 its two bad inputs fail as they should. The bench's 12 runs also pass in the
 team's simulator there, from its own start state.
