@@ -228,9 +228,19 @@ sign-off does not run an extra bench at gate level. Sign-off's simulation
 time for the 12 runs (``rtl_simulation_s``) went from 29.7 s to between
 34.6 s and 35.3 s, measured while other runs shared the machine.
 
+Both levels were then judged whole on the 1.0 layouts with the bench of
+commit 20cf741, the partition first and the top with the partition's new
+report (``-D part_report=...``): ``SIGNOFF PASS lpi_part`` with 29 checks in
+44 min 35 s, and ``SIGNOFF PASS socorro_lpi`` with 31 checks in 57 min 20 s
+(``runs/excerpts/009_lpi_part_signoff.txt`` and
+``runs/excerpts/009_socorro_lpi_signoff.txt``). Their mutants and coverage
+figures are those of the table above, and every other figure repeats run
+008's.
+
 No figure that ``runs/signoff.csv`` records moved: the bench figures are the
-same, and the power comes from the workload run, which did not change. No
-``--record`` run was made.
+same, and the power comes from the workload run, which did not change. The
+record check passed in both full runs, and no ``--record`` run was made. No
+release run was made on this bench.
 
 CI (``.ci/run``, ``make test``) passes in a clean clone with an empty home
 folder: in 31 min 7 s at commit 844170e, against the 30 minutes that CI aims

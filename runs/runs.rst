@@ -27,5 +27,5 @@ Run   Level         Stage        WNS        TNS       Hold      Overflow  DRC   
 ====  ============  ===========  =========  ========  ========  ========  =====  ===========  ================================
 
 Run 009 made no layout. It changed only the bench and the project's own
-checks, judged on the layouts of run 008, and its record is
-``009_bench.rst``.
+checks, and both levels gave SIGNOFF PASS again on the layouts of run 008
+with the new bench. Its record is ``009_bench.rst``.

@@ -125,8 +125,11 @@ check named in its row.
   --only bench,coverage,mutants,gatesim` passes at both levels on the bench
   of commit 20cf741, with the same 12 runs and figures; mutants 28 of 30 at
   the top, 27 of 30 in the partition through the top's bench and 28 of 30
-  with the partition bench. The survivor probe (`make survivor-probe`)
-  passes. No full sign-off run was made on this bench.
+  with the partition bench. A full `signoff run` of both levels on the
+  1.0 layouts with this bench gave `SIGNOFF PASS lpi_part` (29 checks) and
+  `SIGNOFF PASS socorro_lpi` (31 checks), with the record check passing
+  against `runs/signoff.csv`. The survivor probe (`make survivor-probe`)
+  passes, and CI passes in a clean clone in 26 min 54 s.
 - **Closed by the project's own checks:** broadcast depth (7 cycles), SLVT
   share, the sum of both levels' IR drop, flat timing across both levels in
   both modes at SS and FF (run 008) and at TT (run 009), scan shift through
