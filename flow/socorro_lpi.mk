@@ -75,8 +75,16 @@ build/floorplan_case.txt: tests/cases/floorplan_clock_north.def flow/lpi_part/co
 	grep -q 'FAIL lpi_part:pin_sides: clk on the north edge' $@.new
 	@mv $@.new $@
 
+# It must also reject a partition at 54.0%, one point below the window.
+build/floorplan_utilization_case.txt: tests/cases/floorplan_utilization_low.def flow/lpi_part/config.tcl scripts/check_floorplan.py
+	@mkdir -p $(@D)
+	! $(FLOORPLAN_CHECK) lpi_part $< --settings flow/lpi_part/config.tcl $(FLOORPLAN_LEFS) --only floorplan > $@.new
+	grep -q 'FAIL lpi_part:utilization: .* is 54.0%, target 56 +- 1$$' $@.new
+	@mv $@.new $@
+
 .PHONY: check-floorplan
-check-floorplan: build/floorplan_case.txt build/lpi_part/floorplan_check.txt build/socorro_lpi/floorplan_check.txt
+check-floorplan: build/floorplan_case.txt build/floorplan_utilization_case.txt build/lpi_part/floorplan_check.txt \
+  build/socorro_lpi/floorplan_check.txt
 
 # ---------------------------------------------------------------- bump feed points
 # Sign-off feeds the top's supply nets at its bumps. The points are written

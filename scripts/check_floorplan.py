@@ -14,7 +14,7 @@ from pathlib import Path
 
 # ---------------------------------------------------------------- targets
 UTILIZATION_TARGET = 56.0
-UTILIZATION_WINDOW = 3.0
+UTILIZATION_WINDOW = 1.0
 MAX_CHANNEL = 12.0
 SCAN_CHAINS = 16
 CLOCK_WINDOW = 0.10
@@ -555,7 +555,7 @@ def check_partition(design, macros, settings, report):
     utilization = 100.0 * cells / (core_area - sram_area)
     report.figure("utilization_pct", f"{utilization:.1f}")
     report.result(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_WINDOW, "utilization",
-                  f"{cells:.0f} um2 of cells over {core_area - sram_area:.0f} um2 (core less {len(srams)} SRAMs)"
+                  f"{cells:.1f} um2 of cells over {core_area - sram_area:.1f} um2 (core less {len(srams)} SRAMs)"
                   f" is {utilization:.1f}%, target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_WINDOW:.0f}")
 
     uneven = []

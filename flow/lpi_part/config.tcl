@@ -7,12 +7,16 @@ set build_dir        $::env(BUILD_DIR)
 set sdc_file         constraints/lpi_part_func.sdc
 
 # ---------------------------------------------------------------- floorplan
-# The utilization holds for the finished design. Port buffers, the scan_en
-# tree, the clock tree, hold buffers and repair add 17 percent to the scan
-# netlist's area by the end of routing, of which placement adds 11.
+# The outline is derived from the finished standard-cell area at the
+# utilization target (specification, section 7). Release 1.0 finished with
+# 9,573.7 um2 of cells (run 009's sign-off); release 1.1 sets hold delay cells
+# in place of buffer chains, which takes about 60 um2 out, so the outline is
+# sized for 9,510 um2. The core is three rows of 2.16 um lower than 1.0's
+# 164.16 um, the most that the top's staging column allows (a core of at least
+# 157.68 um), and the width follows from the area.
 set utilization      0.56
-set place_growth     1.17
-set aspect           [expr {165.0 / 145.0}]
+set finished_area    9510.0
+set core_height_set  157.68
 set core_margin      2.16
 set site             asap7sc7p5t
 set tap_cell         TAPCELL_ASAP7_75t_R
@@ -87,10 +91,23 @@ set sram_clock_lift   2
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
 
 # ---------------------------------------------------------------- timing repair
+# Hold is repaired with the kit's hold delay cells, which the dont-use list
+# bars from every other repair. One HB4xp67 gives about 38 ps at the fast
+# corner on the area of a BUFx4, which gives 22; release 1.0 padded with
+# chains of BUFx2 and BUFx4 (section 11 of the specification).
+set hold_cells          {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
+
 # The hold margin covers the 4 to 6 ps that flat timing across the levels
 # reads worse than the partition alone.
 set setup_margin        10.0
 set hold_margin         7.0
+
+# Scan links are repaired on their own, after the functional paths, to a
+# smaller margin. Flat timing of release 1.0 read shift-mode hold 0.8 ps
+# better than the partition alone (9.07 against 8.23 ps at the fast corner),
+# so the functional margin is not needed there, and it had put a delay cell on
+# 1,152 links that met hold by 2 to 7 ps.
+set scan_hold_margin    2.0
 
 # Hold buffers on the host-bus inputs cost their setup twice over, so repair
 # before detailed routing keeps no more in hand than at the clock tree.

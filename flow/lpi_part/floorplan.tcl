@@ -81,16 +81,17 @@ set band_least    [expr {max($macro_height + 2 * $macro_halo, $bc_pins * $bus_pi
 set height_least  [expr {$band_least + 2 * $pass_block}]
 
 # ---------------------------------------------------------------- outline
-set placed_area [expr {($cell_area + $scan_growth) * $place_growth}]
-set core_area   [expr {$placed_area / $utilization + $macro_area}]
-set core_width  [expr {sqrt($core_area / $aspect)}]
-set core_height [expr {$core_width * $aspect}]
-set core_width  [expr {max($core_width, $width_least)}]
-set core_height [expr {max($core_height, $height_least)}]
+# The core is sized for the finished standard-cell area at the utilization
+# target, not for the netlist, since the tree, scan, port buffers and repair
+# come later. Its height is set (config.tcl), and the width follows from the
+# area; neither may fall below what the pins and the SRAM band need.
+set core_area   [expr {$finished_area / $utilization + $macro_area}]
+set core_height [expr {max($core_height_set, $height_least)}]
+set core_width  [expr {max($core_area / $core_height, $width_least)}]
 
 # Widths on the site grid, heights on a grid that holds rows and M4 tracks.
 set core_width  [expr {ceil($core_width / 0.054) * 0.054}]
-set core_height [expr {ceil($core_height / 2.16) * 2.16}]
+set core_height [expr {ceil($core_height / 2.16 - 1e-9) * 2.16}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
@@ -100,7 +101,7 @@ set free_area   [expr {$core_width * $core_height - $macro_area}]
 puts [format "floorplan: utilization outside the SRAMs %.1f%% synthesized, %.1f%% with scan, %.1f%% finished as planned" \
   [expr {100.0 * $cell_area / $free_area}] \
   [expr {100.0 * ($cell_area + $scan_growth) / $free_area}] \
-  [expr {100.0 * $placed_area / $free_area}]]
+  [expr {100.0 * $finished_area / $free_area}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

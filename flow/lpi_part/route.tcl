@@ -27,7 +27,14 @@ report_stage route_global
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+unset_dont_use [get_lib_cells $hold_cells]
+set_case_analysis 0 [get_ports scan_en]
+set hold_options {}
+tool_hook hold_repair
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_options
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $scan_hold_margin {*}$hold_options
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 global_route -end_incremental
 global_connect
@@ -61,7 +68,10 @@ route_detail
 
 # Repairs on the routed design start from extracted wires.
 read_extracted $build_dir/route_detailed.spef
+unset_dont_use [get_lib_cells $hold_cells]
+set_case_analysis 0 [get_ports scan_en]
 tool_hook route_detailed
+unset_case_analysis [get_ports scan_en]
 
 # ---------------------------------------------------------------- hold on extracted wires
 # Extracted wires read hold at the port registers a few ps below the global
@@ -69,8 +79,12 @@ tool_hook route_detailed
 read_extracted $build_dir/route_hold.spef
 global_route -start_incremental
 set hold_options {}
-tool_hook route_hold
+tool_hook hold_repair
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_options
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $scan_hold_margin {*}$hold_options
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 global_route -end_incremental
 route_detail
