@@ -153,3 +153,59 @@ build/checks/survivor_probe_case.txt: scripts/survivor_probe.py $(wildcard tests
 .PHONY: survivor-probe
 survivor-probe: build/checks/survivor_probe_case.txt
 	$(survivor_probe) --out $(SURVIVOR_OUT)
+
+# ---------------------------------------------------------------- repair cells by cause
+REPAIR_PART_NETLIST ?= build/lpi_part/final.v
+REPAIR_PART_LEF     ?= $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+REPAIR_TOP_NETLIST  ?= build/socorro_lpi/final.v
+REPAIR_TOP_LEF      ?= build/lpi_part/views/lpi_part.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+REPAIR_OUT          ?= build/cells
+
+# The check must reject a hold buffer whose input net has no driver.
+build/checks/repair_cells_case.txt: scripts/repair_cells.py scripts/verilog_netlist.py \
+  $(wildcard tests/cases/repair_cells_*)
+	@mkdir -p $(@D)
+	! $(PYTHON) scripts/repair_cells.py --netlist tests/cases/repair_cells_undriven_hold.v \
+	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef > $@.new
+	grep -q "^FAIL repair_cells: repair_case: hold cell hold2: hold2: input net orphan has no driver and is no input port" $@.new
+	grep -q "^FAIL repair_cells: repair_case: 1 hold cells grouped, 2 instances so named" $@.new
+	@mv $@.new $@
+
+.PHONY: repair-cells
+repair-cells: build/checks/repair_cells_case.txt
+	@mkdir -p $(REPAIR_OUT)
+	$(PYTHON) scripts/repair_cells.py --netlist $(REPAIR_PART_NETLIST) --lef $(REPAIR_PART_LEF) \
+	  --table $(REPAIR_OUT)/lpi_part_repair.txt --csv $(REPAIR_OUT)/lpi_part_repair.csv
+	$(PYTHON) scripts/repair_cells.py --netlist $(REPAIR_TOP_NETLIST) --lef $(REPAIR_TOP_LEF) \
+	  --table $(REPAIR_OUT)/socorro_lpi_repair.txt --csv $(REPAIR_OUT)/socorro_lpi_repair.csv
+
+# ---------------------------------------------------------------- clock report
+# Clock tree, insertion and port registers of both levels at SS and FF, one
+# session for each, two at a time.
+CLOCK_PART_DB    ?= build/lpi_part/final.odb
+CLOCK_PART_SPEF  ?= build/lpi_part/final.spef
+CLOCK_TOP_DB     ?= build/socorro_lpi/final.odb
+CLOCK_TOP_SPEF   ?= build/socorro_lpi/final.spef
+CLOCK_PART_VIEWS ?= $(if $(PARTITION_VIEWS),$(PARTITION_VIEWS),build/lpi_part/views)
+CLOCK_OUT        ?= build/clock_report
+CLOCK_JOBS       ?= 2
+clock_report = $(PYTHON) scripts/clock_report.py --command "$(PNR)" --jobs $(CLOCK_JOBS) --threads 4
+
+# The report must reject a port group that matches no port and parasitics
+# that cannot be read.
+build/checks/clock_report_case.txt: scripts/clock_report.py scripts/clock_report.tcl $(wildcard tests/cases/clock_report_*)
+	@mkdir -p $(@D)
+	! $(clock_report) --levels lpi_part --part-db $(CLOCK_PART_DB) --part-spef $(CLOCK_PART_SPEF) \
+	  --groups lpi_part=tests/cases/clock_report_unmatched_group.txt --out build/checks/clock_unmatched > $@.new
+	grep -q "^FAIL clock_report: lpi_part/ss: group core_read: no input port matches core_rdata\*$$" $@.new
+	grep -q "^FAIL clock_report: lpi_part/ff: group core_read: no input port matches core_rdata\*$$" $@.new
+	! $(clock_report) --levels lpi_part --part-db $(CLOCK_PART_DB) --part-spef build/checks/clock_missing.spef \
+	  --out build/checks/clock_missing >> $@.new
+	grep -q "^FAIL clock_report: lpi_part/ss: cannot read build/checks/clock_missing.spef$$" $@.new
+	@mv $@.new $@
+
+.PHONY: clock-report
+clock-report: build/checks/clock_report_case.txt
+	$(clock_report) --part-db $(CLOCK_PART_DB) --part-spef $(CLOCK_PART_SPEF) --top-db $(CLOCK_TOP_DB) \
+	  --top-spef $(CLOCK_TOP_SPEF) --views $(CLOCK_PART_VIEWS) --out $(CLOCK_OUT)
