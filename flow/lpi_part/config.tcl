@@ -87,6 +87,13 @@ set port_buffer      BUFx3_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root        BUFx16f_ASAP7_75t_SL
 set clock_skew_limit  25.0
+
+# Synthesis maps the clock gates to ICGx1 in RVT, which the tree then waits
+# for: every branch is balanced against the slow gated ones. Gates of twice
+# the drive in the tree's SLVT took the partition's mean insertion at the slow
+# corner from 249.4 to 227.5 ps on placement estimates.
+set clock_gate_from   ICGx1_ASAP7_75t_R
+set clock_gate_master ICGx2_ASAP7_75t_SL
 set sram_clock_lift   2
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
 

@@ -36,6 +36,13 @@ foreach iterm $sram_pins {
   $iterm disconnect
 }
 
+# ---------------------------------------------------------------- clock gates
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_from} {
+    $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
+  }
+}
+
 # ---------------------------------------------------------------- tree
 set tree_options {}
 tool_hook cts_tree
