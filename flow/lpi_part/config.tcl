@@ -8,12 +8,12 @@ set sdc_file         constraints/lpi_part_func.sdc
 
 # ---------------------------------------------------------------- floorplan
 # The outline is derived from the finished standard-cell area at the
-# utilization target (specification, section 7). Release 1.0 finished with
-# 9,573.7 um2 of cells (run 009's sign-off); release 1.1 sets hold delay cells
-# in place of buffer chains, which takes about 60 um2 out, so the outline is
-# sized for 9,510 um2. The core is three rows of 2.16 um lower than 1.0's
-# 164.16 um, the most that the top's staging column allows (a core of at least
-# 157.68 um), and the width follows from the area.
+# utilization target (specification, section 15.2). Release 1.0 finished with
+# 9,573.7 um2 of cells (run 009's sign-off), and release 1.1 plans to take
+# about 60 um2 of hold buffers out, so the outline is sized for 9,510 um2. The
+# core is three rows of 2.16 um lower than 1.0's 164.16 um, the most that the
+# top's staging column allows (a core of at least 157.68 um), and the width
+# follows from the area.
 set utilization      0.56
 set finished_area    9510.0
 set core_height_set  157.68
@@ -79,6 +79,11 @@ set place_density    0.65
 # their speed, while the SLVT share is kept for the logic.
 set port_buffer      BUFx3_ASAP7_75t_L
 
+# The core write outputs leave their registers at the port edge with over
+# 100 ps of setup slack. Their 2,320 buffers, two thirds of the port buffers'
+# power in release 1.0, take the smaller RVT size.
+set core_output_buffer BUFx2_ASAP7_75t_R
+
 # ---------------------------------------------------------------- clock tree
 # SLVT buffers keep the insertion delay short, which the derate on every
 # path across the levels pays for; the tree holds about a thousand cells.
@@ -98,12 +103,6 @@ set sram_clock_lift   2
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
 
 # ---------------------------------------------------------------- timing repair
-# Hold is repaired with the kit's hold delay cells, which the dont-use list
-# bars from every other repair. One HB4xp67 gives about 38 ps at the fast
-# corner on the area of a BUFx4, which gives 22; release 1.0 padded with
-# chains of BUFx2 and BUFx4 (section 11 of the specification).
-set hold_cells          {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
-
 # The hold margin covers the 4 to 6 ps that flat timing across the levels
 # reads worse than the partition alone.
 set setup_margin        10.0
@@ -112,8 +111,7 @@ set hold_margin         7.0
 # Scan links are repaired on their own, after the functional paths, to a
 # smaller margin. Flat timing of release 1.0 read shift-mode hold 0.8 ps
 # better than the partition alone (9.07 against 8.23 ps at the fast corner),
-# so the functional margin is not needed there, and it had put a delay cell on
-# 1,152 links that met hold by 2 to 7 ps.
+# so the functional margin is not needed there.
 set scan_hold_margin    2.0
 
 # Hold buffers on the host-bus inputs cost their setup twice over, so repair

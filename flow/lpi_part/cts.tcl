@@ -147,14 +147,12 @@ estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use [get_lib_cells $hold_cells]
-set_case_analysis 0 [get_ports scan_en]
 set hold_options {}
 tool_hook hold_repair
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $scan_hold_margin {*}$hold_options
-set_dont_use [get_lib_cells $hold_cells]
 global_connect
 
 # ---------------------------------------------------------------- legalization

@@ -19,6 +19,15 @@ global_placement -timing_driven -density $place_density
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match core_w* [$bterm getName]]} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] swapMaster [[ord::get_db] findMaster $core_output_buffer]
+      }
+    }
+  }
+}
 repair_design
 global_connect
 

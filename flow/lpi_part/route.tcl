@@ -27,14 +27,13 @@ report_stage route_global
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use [get_lib_cells $hold_cells]
-set_case_analysis 0 [get_ports scan_en]
 set hold_options {}
 tool_hook hold_repair
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $route_hold_margin {*}$hold_options
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $scan_hold_margin {*}$hold_options
-set_dont_use [get_lib_cells $hold_cells]
+
 detailed_placement
 global_route -end_incremental
 global_connect
@@ -68,7 +67,6 @@ route_detail
 
 # Repairs on the routed design start from extracted wires.
 read_extracted $build_dir/route_detailed.spef
-unset_dont_use [get_lib_cells $hold_cells]
 set_case_analysis 0 [get_ports scan_en]
 tool_hook route_detailed
 unset_case_analysis [get_ports scan_en]
@@ -84,7 +82,6 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_options
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $scan_hold_margin {*}$hold_options
-set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 global_route -end_incremental
 route_detail
