@@ -114,6 +114,9 @@ proc branch_name {inst} {
   if {[regexp {^clock_(\w+)_tap$} $name -> group]} {
     return $group
   }
+  if {[regexp {^clock_sram_feed_(\d+)$} $name -> index]} {
+    return sram$index
+  }
   return {}
 }
 
@@ -161,10 +164,11 @@ proc clock_branches {} {
   set ::stem_branches {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]]
+    if {[[$inst getMaster] getName] eq $::partition_master || $iterm eq "NULL"} {
       continue
     }
-    set found [branch_above [$inst findITerm CLK]]
+    set found [branch_above $iterm]
     if {[llength $found]} {
       dict lappend ::branches [lindex $found 0] $pin
     }
@@ -218,10 +222,25 @@ proc clock_network {} {
   return [list $cells $nets]
 }
 
+# Branches named in early_branches count early_offset late, and the SRAMs'
+# branches sram_lead late, so that the balance aims them that much earlier
+# than the rest.
+proc branch_offset {branch} {
+  if {[string match sram* $branch]} {
+    return $::sram_lead
+  }
+  foreach pattern $::early_branches {
+    if {[string match $pattern $branch]} {
+      return $::early_offset
+    }
+  }
+  return 0
+}
+
 proc latencies {} {
   set found {}
   dict for {branch pins} $::branches {
-    dict set found $branch [mean_late_arrival $pins]
+    dict set found $branch [expr {[mean_late_arrival $pins] + [branch_offset $branch]}]
   }
   dict for {branch pin} $::partition_pin {
     set own [interpolate $::insertion [get_property $pin slew_max_rise]]
@@ -257,7 +276,7 @@ proc add_pads {pin count} {
 
 # ---------------------------------------------------------------- balance
 # Partitions count partition_lag early here. The latest branch without new
-# pads sets the target. The first round puts
+# pads, other than the early branches, sets the target. The first round puts
 # one pad in front of the earliest branch to learn what a pad delays. Then the
 # stem takes the pads that all its branches need, and each branch those that
 # the rest of its gap needs, until every branch is within half a pad of the
@@ -270,7 +289,8 @@ proc balance_clock {rounds estimate} {
   {*}$estimate
   for {set round 1} {$round <= $rounds} {incr round} {
     set found  [latencies]
-    set target [tcl::mathfunc::max {*}[dict values [dict remove $found {*}[dict keys $padded]]]]
+    set early  [lmap branch [dict keys $found] {expr {[branch_offset $branch] ? $branch : [continue]}}]
+    set target [tcl::mathfunc::max {*}[dict values [dict remove $found {*}[dict keys $padded] {*}$early]]]
     set gaps   [dict map {branch latency} $found {expr {$target - $latency}}]
     set widest [tcl::mathfunc::max {*}[dict values $gaps]]
     set stem_gap [tcl::mathfunc::min {*}[lmap branch $::stem_branches {

@@ -15,10 +15,18 @@ set partition_views     build/lpi_part/views
 # horizontal tracks overflowed under u_part0, where the lines of all four
 # partitions, two stations and u_part0's south port buffers meet.
 set site                asap7sc7p5t
+set site_width          0.054
 set core_margin         1.08
-set top_region_width    95.04
 set channel_width       6.0
 set band_height         17.28
+
+# The top region holds the three SRAMs and the top logic, which finished with
+# 3,811 um2 of cells in release 1.0 (run 008). Release 1.1 takes about 150 um2
+# of hold buffers out of it, and the region's width is set for the rest at 40
+# percent outside the SRAMs (specification, section 15.4).
+set top_region_area     3660.0
+set top_region_utilization 0.40
+
 set partition_master    lpi_part
 set partition_pattern   u_part*
 set partition_orient    R0
@@ -143,6 +151,13 @@ set trunk_rule          clock_trunk
 set clock_skew_limit    20.0
 set balance_rounds      12
 
+# Synthesis maps the clock gates to ICGx1 in RVT, which the tree then waits
+# for: every branch is balanced against the slow gated ones. Gates of twice
+# the drive in the tree's SLVT took the partition's mean insertion at the slow
+# corner from 249.4 to 227.5 ps on placement estimates.
+set clock_gate_from     ICGx1_ASAP7_75t_R
+set clock_gate_master   ICGx2_ASAP7_75t_SL
+
 # The partitions' registers are aimed this much later than the top's at the
 # slow corner, u_part0 to u_part3. Their outputs to the core ports then meet
 # hold at the fast corner without delay cells, and the paths into them gain
@@ -151,17 +166,30 @@ set balance_rounds      12
 # port buffer, but not also 30 ps of lag.
 set partition_lag       {40 30 30 0}
 
-# SRAM clock buffers hang on the top's tree where the SRAM takes its edge
-# sram_lead ps before its registers.
+# The AXI read data and the descriptor are taken into registers behind clock
+# gates of their own, which the balance aims early_offset ps earlier than the
+# other branches at the slow corner. Their inputs keep over 200 ps of setup
+# slack, and the earlier edge saves them hold cells.
+set early_branches      {*u_fetch.g_entry*u_entry_gate* *u_desc_queue.u_intake_gate*}
+set early_offset        15
+
+# Each SRAM is clocked through a buffer at its pin and a feed buffer from the
+# trunk, which the balance pads so that the SRAM takes the edge sram_lead ps
+# before the top region's registers. In release 1.0 the SRAMs hung on nodes of
+# the register tree, which could give them no more than 20 ps of lead, and
+# their write inputs took 1,617 hold cells.
 set sram_clock_buffer   BUFx6f_ASAP7_75t_SL
-set sram_buffer_delay   20
-set sram_lead           30
-set sram_reach          200.0
+set sram_lead           50
 
 # ---------------------------------------------------------------- timing repair
 # Inputs are timed from the mean clock arrival, early against late, so nearly
-# every input needs some delay for hold; the kit's delay cells serve there.
-set hold_cells          {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}
+# every input needs some delay for hold. The kit's delay cells serve there in
+# the repair after the tree: one HB4xp67 gives about 38 ps at the fast
+# corner, where a BUFx2 gives 15. The repairs on routed wires keep to BUFx2
+# and BUFx4, because a delay cell put in there can land at a driver and take
+# a long wire: one on the host bus into u_part0 took 149 ps at the slow
+# corner.
+set hold_cells          {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent 60
 set hold_margin         2
 

@@ -45,6 +45,13 @@ proc centre_x {box} {
 
 puts "cts: partition insertion delay [format %.1f [interpolate $insertion 0]] ps at a sharp edge, slow corner"
 
+# ---------------------------------------------------------------- clock gates
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_from} {
+    $inst swapMaster [$db findMaster $clock_gate_master]
+  }
+}
+
 # ---------------------------------------------------------------- sinks
 # The clock net is taken apart: partitions, SRAMs and the top's own sinks.
 # The SRAMs wait until the register tree stands.
@@ -75,7 +82,13 @@ set partitions     [lsearch -all $partition_x *]
 set part_box    [[[lindex $partition_pins 0] getInst] getBBox]
 set part_y      [expr {[$part_box yMin] / double($dbu)}]
 set top_tap_x   [expr {[$part_box xMin] / double($dbu) + 1.0}]
-set top_region_east [expr {$core_margin + $top_region_width}]
+# The staging column stands against the top region's east edge.
+set top_region_east 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $staging_master} {
+    set top_region_east [expr {max($top_region_east, [[$inst getBBox] xMax] / double($dbu))}]
+  }
+}
 proc group_of {iterm} {
   set inst [$iterm getInst]
   set x [centre_x [$inst getBBox]]
@@ -202,83 +215,26 @@ tool_hook cts_tree
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $tree_root -buf_list $tree_buffers {*}$tree_options
 
 # ---------------------------------------------------------------- SRAM clocks
-# Each SRAM gets a buffer of its own at its clk pin, fed from a node of the
-# top's ungated tree within sram_reach um. The node is picked so that the SRAM
-# takes the edge sram_lead ps before its registers do: the SRAM's 50 ps hold
-# time then costs fewer hold buffers on its inputs, and its outputs gain the
-# same time. Nodes behind an odd count of inverters carry the wrong edge.
-set nodes     {}
-set registers {}
-set frontier  [list [list [[dict get $taps top] findITerm Y] 0]]
-while {[llength $frontier]} {
-  set frontier [lassign $frontier item]
-  lassign $item driver inverted
-  if {!$inverted} {
-    lappend nodes $driver
-  }
-  foreach iterm [[$driver getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst   [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match *INV* $master]} {
-      lappend frontier [list [$inst findITerm Y] [expr {!$inverted}]]
-    } elseif {[string match BUF* $master]} {
-      lappend frontier [list [$inst findITerm Y] $inverted]
-    } elseif {[regexp {^(SDF|DFF)} $master] && !$inverted} {
-      lappend registers [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-}
-estimate_parasitics -placement
-set sram_target [expr {[mean_late_arrival $registers] - $sram_lead}]
-
-# The buffer and its wire take their own time, which the first try guesses
-# and later tries measure.
-proc sram_feed {iterm buffer offset} {
-  set box  [$iterm getBBox]
-  set best {}
-  foreach driver $::nodes {
-    set place [[$driver getInst] getBBox]
-    set distance [expr {(abs([$place xMin] - [$box xMin]) + abs([$place yMin] - [$box yMin])) / double($::dbu)}]
-    if {$distance > $::sram_reach || [$driver getInst] eq $buffer} {
-      continue
-    }
-    set miss [expr {abs([late_arrival [get_pins [[$driver getInst] getName]/Y]] + $offset - $::sram_target)}]
-    if {$best eq {} || $miss < $best_miss} {
-      set best $driver
-      set best_miss $miss
-    }
-  }
-  if {$best eq {}} {
-    error "cts: no node of the top's tree within $::sram_reach um of [[$iterm getInst] getName]"
-  }
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect [$best getNet]
-  return [get_pins [[$best getInst] getName]/Y]
-}
-
+# Each SRAM gets a buffer of its own at its clk pin, fed by a buffer that
+# stands at the stem and takes the trunk ahead of the stem's pads. The balance
+# below pads each feed so that the SRAM takes the edge sram_lead ps before the
+# registers: the SRAM's 50 ps hold time then costs no hold cells on its inputs,
+# and its outputs gain the same time.
+set stem_box [$stem getBBox]
 set sram_cells {}
 foreach iterm $sram_pins {
+  set index [expr {[llength $sram_cells] / 2}]
   set box    [$iterm getBBox]
-  set buffer [new_buffer $sram_clock_buffer clock_sram_[llength $sram_cells] \
+  set buffer [new_buffer $sram_clock_buffer clock_sram_$index \
     [expr {[$box xMin] / double($dbu) - 1.0}] [expr {[$box yMin] / double($dbu)}]]
-  set net [new_clock_net clock_sram_net_[llength $sram_cells] $buffer [list $iterm]]
-  lappend sram_cells  [$buffer getName]
-  lappend trunk_cells [$buffer getName]
-  lappend trunk_nets  [$net getName]
-
-  set pin    [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set offset $sram_buffer_delay
-  for {set try 1} {$try <= 3} {incr try} {
-    set node [sram_feed $iterm $buffer $offset]
-    estimate_parasitics -placement
-    set offset [expr {[late_arrival $pin] - [late_arrival $node]}]
-  }
-  puts [format "cts: %s clocked at %.1f ps, its registers' mean less %.1f ps" [[$iterm getInst] getName] \
-    [late_arrival $pin] [expr {$sram_target + $sram_lead - [late_arrival $pin]}]]
+  set net [new_clock_net clock_sram_net_$index $buffer [list $iterm]]
+  set feed [new_buffer $sram_clock_buffer clock_sram_feed_$index \
+    [expr {[$stem_box xMin] / double($dbu)}] [expr {[$stem_box yMin] / double($dbu)}]]
+  [$feed findITerm A] connect [dict get $stop_nets top]
+  set feed_net [new_clock_net clock_sram_feed_net_$index $feed [list [$buffer findITerm A]]]
+  lappend sram_cells  [$buffer getName] [$feed getName]
+  lappend trunk_cells [$buffer getName] [$feed getName]
+  lappend trunk_nets  [$net getName] [$feed_net getName]
 }
 detailed_placement
 
@@ -289,6 +245,14 @@ set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_nets]
 balance_clock $balance_rounds {estimate_parasitics -placement}
 detailed_placement
+
+estimate_parasitics -placement
+set register_mean [mean_late_arrival [dict get $branches top]]
+foreach iterm $sram_pins {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts [format "cts: %s clocked at %.1f ps, the top region's registers' mean less %.1f ps" \
+    [[$iterm getInst] getName] [late_arrival $pin] [expr {$register_mean - [late_arrival $pin]}]]
+}
 
 # The repairs from here on keep the tree as it stands.
 lassign [clock_network] clock_cells clock_nets
@@ -312,7 +276,9 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set hold_options {}
+tool_hook hold_repair
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_options
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement -verbose

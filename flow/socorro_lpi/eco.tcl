@@ -33,11 +33,9 @@ read_extracted $build_dir/eco_before.spef
 set before [sta::worst_slack -min]
 remove_fillers
 global_route -start_incremental
-unset_dont_use [get_lib_cells $hold_cells]
 set hold_options {}
-tool_hook route_hold
+tool_hook hold_repair
 repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $eco_setup_margin {*}$hold_options
-set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 global_route -end_incremental
 detailed_route \

@@ -59,8 +59,26 @@ lassign [size_of [lindex $descriptor 0]] desc_width desc_height
 lassign $partition_grid grid_x grid_y
 lassign $sram_grid sram_grid_x sram_grid_y
 
+# ---------------------------------------------------------------------- die
+# The strip is as tall as the partitions with the band below and the port
+# buffer rows above them, or as the staging column on its strip of band rows
+# if that is taller.
+set part_y        [snap_up $band_height $grid_y]
+set part_top      [expr {$part_y + $part_height}]
+set column_height [expr {2 * $stage_height + $staging_gap}]
+set stage_y       [snap_up [expr {$column_clearance + $macro_halo}] $sram_grid_y]
+set core_top      [snap_up [expr {max($part_top + $partition_halo + $north_band_height,
+                                      $stage_y + $column_height + $macro_halo)}] $sram_grid_y]
+
+# The top region's width follows from its finished cell area at its
+# utilization target, counted outside the SRAMs, over the core's height.
+set sram_area [expr {$stage_width * $stage_height * 2 + $desc_width * $desc_height}]
+set top_region_width [snap_up [expr {($top_region_area / $top_region_utilization + $sram_area)
+                                     / ($core_top - $core_margin)}] $site_width]
+puts [format "floorplan: top region %.3f um wide for %.1f um2 of cells at %.0f%%" \
+  $top_region_width $top_region_area [expr {100.0 * $top_region_utilization}]]
+
 # ------------------------------------------------------------ block columns
-set part_y [snap_up $band_height $grid_y]
 set part_x {}
 set x [expr {$core_margin + $top_region_width + $channel_width}]
 foreach inst $partitions {
@@ -69,16 +87,7 @@ foreach inst $partitions {
   set x [expr {$x + $part_width + $channel_width}]
 }
 set part_east [expr {[lindex $part_x end] + $part_width}]
-set part_top  [expr {$part_y + $part_height}]
 
-# ---------------------------------------------------------------------- die
-# The strip is as tall as the partitions with the band below and the port
-# buffer rows above them, or as the staging column on its strip of band rows
-# if that is taller.
-set column_height   [expr {2 * $stage_height + $staging_gap}]
-set stage_y         [snap_up [expr {$column_clearance + $macro_halo}] $sram_grid_y]
-set core_top        [snap_up [expr {max($part_top + $partition_halo + $north_band_height,
-                                        $stage_y + $column_height + $macro_halo)}] $sram_grid_y]
 set core_east       [expr {$part_east + $partition_halo + $east_band_width}]
 set top_region_east [expr {$core_margin + $top_region_width}]
 set die_width       [expr {$core_east + $core_margin}]
