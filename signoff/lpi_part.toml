@@ -99,3 +99,15 @@ name      = ["*"]
 modes     = ["func", "shift"]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
+
+# ------------------------------------------------------------------ goals
+# Release 1.1 holds the partition to its own outline and to the power that its
+# layout gave at TT in run 010, both below release 1.0's (24,865 um2 and
+# 69.69 mW).
+[[goal]]
+figure = "die_area_um2"
+max    = 23926
+
+[[goal]]
+figure = "power_mw"
+max    = 69.1
