@@ -96,3 +96,22 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/bench_staging_read_bit.patch"
 fails = "bench"
+
+# ------------------------------------------------------------------ goals
+# Release 1.1 holds the strip to its own outline and power at TT, both below
+# release 1.0's (135,558 um2 and 335.47 mW with the partitions). The top's
+# own logic (its clock tree, registers and combinational cells, without its
+# SRAMs and the partitions) is held to what run 010 read: 24.25 mW, against
+# 27.06 mW in 1.0.
+[[goal]]
+figure = "die_area_um2"
+max    = 130127
+
+[[goal]]
+figure = "power_mw"
+max    = 331
+
+[[goal]]
+figure = "own_logic_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 24.4
