@@ -25,6 +25,7 @@ help:
 	@echo "make survivor-probe  bench runs with counters for the states the surviving mutants need (outside CI)"
 	@echo "make clock-report  clock tree, insertion and port register spread of both levels at SS and FF"
 	@echo "make repair-cells  hold and repair buffers of both final netlists by cause (outside CI)"
+	@echo "make power-groups  power of both levels by group from sign-off, release 1.0 against the last sign-off"
 	@echo "make layout     both levels to GDS"
 	@echo "make views      hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make signoff    both levels from a clean build to GDS, sign-off and the project's own checks"

@@ -209,3 +209,44 @@ build/checks/clock_report_case.txt: scripts/clock_report.py scripts/clock_report
 clock-report: build/checks/clock_report_case.txt
 	$(clock_report) --part-db $(CLOCK_PART_DB) --part-spef $(CLOCK_PART_SPEF) --top-db $(CLOCK_TOP_DB) \
 	  --top-spef $(CLOCK_TOP_SPEF) --views $(CLOCK_PART_VIEWS) --out $(CLOCK_OUT)
+
+# ---------------------------------------------------------------- power by group
+# Each level's power at TT by group from sign-off, release 1.0 against the
+# layouts just signed off; the top counts without its four partitions.
+POWER_BEFORE ?= runs/excerpts/009_lpi_part_figures.json runs/excerpts/009_socorro_lpi_figures.json
+POWER_AFTER  ?= build/signoff/lpi_part/report.json build/signoff/socorro_lpi/report.json
+POWER_OUT    ?= build/power_groups.txt
+
+# The table must fail a partition whose power rose.
+build/checks/power_groups_case.txt: scripts/power_groups.py tests/cases/power_groups_part_higher.json $(POWER_BEFORE)
+	@mkdir -p $(@D)
+	! $(PYTHON) scripts/power_groups.py --before $(POWER_BEFORE) \
+	  --after tests/cases/power_groups_part_higher.json $(word 2,$(POWER_BEFORE)) > $@.new
+	grep -q "^FAIL power_groups: lpi_part not below 1.0$$" $@.new
+	@mv $@.new $@
+
+.PHONY: power-groups
+power-groups: build/checks/power_groups_case.txt
+	$(PYTHON) scripts/power_groups.py --before $(POWER_BEFORE) --after $(POWER_AFTER) > $(POWER_OUT) \
+	  || { cat $(POWER_OUT); exit 1; }
+	@cat $(POWER_OUT)
+
+# ---------------------------------------------------------------- port buffers
+# The top's port buffers by port group and place, which the cell-class record
+# holds against the rule that each switching port has a buffer of its own.
+PORT_BUFFER_PLACES ?= --region-east 91.206 --band-north 17.28 --partitions-north 179.28 --partitions-east 704.0
+
+# The table must fail a port buffer that reaches no port.
+build/checks/port_buffers_case.txt: scripts/port_buffers.py tests/cases/port_buffers_no_port.def
+	@mkdir -p $(@D)
+	! $(PYTHON) scripts/port_buffers.py --def tests/cases/port_buffers_no_port.def --region-east 10 \
+	  --band-north 1 --partitions-north 20 --partitions-east 20 > $@.new
+	grep -q "^FAIL port_buffers: 1 port buffers without a port group, such as input7$$" $@.new
+	@mv $@.new $@
+
+.PHONY: port-buffers
+port-buffers: build/checks/port_buffers_case.txt
+	@mkdir -p $(CELL_OUT)
+	$(PYTHON) scripts/port_buffers.py --def $(CELL_TOP_DEF) $(PORT_BUFFER_PLACES) > $(CELL_OUT)/socorro_lpi_port_buffers.txt \
+	  || { cat $(CELL_OUT)/socorro_lpi_port_buffers.txt; exit 1; }
+	@cat $(CELL_OUT)/socorro_lpi_port_buffers.txt
