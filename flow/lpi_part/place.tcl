@@ -28,6 +28,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
   }
 }
+
+# Sign-off wants a buffer at every switching port. Later repairs moved three
+# register inputs onto their ports' nets, so the ports' nets are held.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ne "clk"} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
 repair_design
 global_connect
 
