@@ -30,10 +30,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 
 # Sign-off wants a buffer at every switching port. Later repairs moved three
-# register inputs onto their ports' nets, so the ports' nets are held.
+# register inputs onto their ports' nets, so a port's net is held once its
+# buffer is the only cell on it. scan_en's net feeds the scan enable tree and
+# stays free for repair.
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ne "clk"} {
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 1} {
     set_dont_touch [get_nets [$net getName]]
   }
 }
