@@ -93,6 +93,14 @@ set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_S
 set clock_root        BUFx16f_ASAP7_75t_SL
 set clock_skew_limit  25.0
 
+# Leaves take up to this many registers. Left to its own fill, the tree
+# builder made 1,122 leaves of about 15 registers on the last placement of run
+# 010 (1,230 buffers, against 853 in release 1.0 and 827 in an earlier attempt
+# of that run), and the partition's power rose 0.9 mW over that attempt's.
+# Leaves of up to 32 gave 823 buffers and an earlier tree, leaves of up to 24
+# gave 840 and a later one.
+set clock_cluster_size 32
+
 # Synthesis maps the clock gates to ICGx1 in RVT, which the tree then waits
 # for: every branch is balanced against the slow gated ones. Gates of twice
 # the drive in the tree's SLVT took the partition's mean insertion at the slow

@@ -46,7 +46,8 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------- tree
 set tree_options {}
 tool_hook cts_tree
-clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers {*}$tree_options
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
+  {*}$tree_options
 
 # ---------------------------------------------------------------- scan order by clock leaf
 source flow/common/scan_order.tcl
