@@ -186,7 +186,74 @@ Bench runs are named by their ``test=`` argument.
        reset at the sixth. The minimum length of 16 cycles still covers them.
      - sign-off crossings check, ``test=reset``, ``test=random_reset``
 
-3. Checked and found sound
+3. Review of release 1.1
+========================
+
+Section 11 of the specification (area and power recovery after release 1.0)
+was reviewed once, before work on release 1.1, with the requirements, the plan,
+the work order and the released design's documents as its only inputs. Its
+findings are listed below as rows 16 to 20, with the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 16
+     - A height cut of more than three rows does not fit the top. The strip is
+       the partition core plus 25.128 um, and the staging column needs
+       180.84 um. A core of 157.68 um holds 55 to 57% only for 9,334 to
+       9,674 um2 of cells, and a fourth row off leaves a strip of 180.65 um.
+     - medium
+     - The core stays at least 157.68 um tall, and the rest of the shrink
+       comes from the width. The integration notes list the new pin spans.
+     - floorplan check on the 1.1 layouts (utilization 55.0 to 57.0%,
+       channels, pin sides), staging column inside the strip in sign-off's
+       placement check (run 010)
+   * - 17
+     - The plan froze the RTL and also allowed an RTL change for power after
+       the outline was set. About 1,000 cells move the partition one point of
+       utilization, so such a change would use up the single redo of the
+       outline.
+     - medium
+     - No RTL change in release 1.1.
+     - equivalence of the 1.1 netlists with the frozen RTL in sign-off's
+       equiv and rtl checks, and an empty diff of ``rtl/`` against the
+       freeze (run 010)
+   * - 18
+     - The top's power test compared the strip's total, which holds four
+       partitions, so a partition 1.5 mW lower would hide a top 5 mW higher.
+     - medium
+     - The top is judged on its own power (the strip less four partitions),
+       group by group, and the partition on its own.
+     - power of both levels at TT by group, 1.0 against 1.1
+       (``scripts/power_groups.py``, run 010)
+   * - 19
+     - The bench is locked as it stands after the survivor work of run 009.
+       A sign-off of the 1.0 release commit, which lacks the partition bench,
+       fails the lock check against it.
+     - low
+     - The 1.0 design with the locked bench is the run-009 commit, whose
+       RTL, constraints and flow equal those of the 1.0 release commit.
+     - sign-off's lock check in every CI run
+   * - 20
+     - Hold is judged at FF, where the strip's insertion is 288.4 ps and the
+       partition's 143.0 ps. An input captured 27.1 ps after the mean arrival
+       needs about 49.5 ps of delay, so an 11% shorter tree saves only about
+       1.5 ps, and a shorter tree can raise the port registers' spread.
+     - medium
+     - The tree and the hold budget by port group are planned in the
+       specification, hold is repaired with the kit's delay cells, and no
+       insertion may rise at any corner.
+     - ``make clock-report`` (insertion and port-register spread by group at
+       SS and FF) and ``make repair-cells`` (hold cells by port group), 1.0
+       against 1.1 (run 010)
+
+4. Checked and found sound
 ==========================
 
 The reviews recomputed the following and found them sound: the four host-bus

@@ -14,26 +14,31 @@ the east edge, and the 64 cores abut the north and south edges. The ports and
 their behaviour are given in the interface specification, and the floorplan
 in the specification, section 15 (Floorplan).
 
-Every measured figure in these notes names the run it comes from. The
-outline and the west, east and clock pins have not moved since run 006. The
-core port pins moved by at most 1.26 um in run 007, when the partition's M5
-straps widened, so the spans of section 2.3 hold to within that. The clock,
-scan, power and DRC figures are those of run 007. The release run 008
-rebuilt the same layouts byte for byte from a clean checkout and passed
-sign-off again, with the release bars; its record lists what it passed.
+Every measured figure in these notes names the run it comes from. Release 1.1
+lays out the frozen RTL of release 1.0 again on a smaller outline (run 010),
+so the outline, the pins and the clock figures are given for both releases.
+The 1.0 figures of the outline and pins are read from the layouts signed off
+in run 009, which run 008 had rebuilt byte for byte from a clean checkout.
+The scan, power and DRC figures of sections 5 to 8 are those of release 1.0
+(run 007).
 
 The outline of the strip is listed below, in um from its south-west corner.
 
-====================================  ======================================  =======
-Item                                  Value                                   Run
-====================================  ======================================  =======
-strip outline                         716.148 x 189.288 um, 135,558 um2       006
-partition outline                     147.582 x 168.480 um                    006
-partition origins, x                  103.680, 257.472, 411.264, 565.056 um   006
-partition origins, y                  17.280 um                               006
-channel between partitions            6.21 um                                 006
-south band                            0 to 17.28 um, under the partitions     006
-====================================  ======================================  =======
+====================================  ====================================  ====================================
+Item                                  1.0 (run 009)                         1.1 (run 010)
+====================================  ====================================  ====================================
+strip outline                         716.148 x 189.288 um, 135,558 um2     711.072 x 183.000 um, 130,126 um2
+partition outline                     147.582 x 168.480 um                  147.690 x 162.000 um
+partition origins, x                  103.680, 257.472, 411.264, 565.056    98.496, 252.288, 406.080, 559.872
+partition origins, y                  17.280 um                             17.280 um
+channel between partitions            6.210 um                              6.102 um
+top region, x                         0 to 96.120 um                        0 to 91.206 um
+south band                            0 to 17.28 um, under the partitions   0 to 17.28 um, under the partitions
+====================================  ====================================  ====================================
+
+The partitions stand 153.792 um apart in both releases. The strip's height is
+set in 1.1 by the staging column in the top region, and the partitions' north
+edge stands 3.72 um below the strip's.
 
 
 2. Pin map
@@ -44,22 +49,23 @@ south band                            0 to 17.28 um, under the partitions     00
 
 The signal pins stand on the edges and layers below. The partitions own M1 to
 M6, the top routes signals on M2 to M7, and M8 and M9 carry power over the
-whole strip.
+whole strip. The counts are those of the layouts of runs 009 (1.0) and 010
+(1.1).
 
-=====  ======  =====  =========================================================
-Edge   Layer   Pins   Ports
-=====  ======  =====  =========================================================
-west   M4      1,102  ``pass_in_`` (528) and part of ``desc_``, ``cpl_``,
-                      ``m_axi_``, ``reg_``, scan and ``rst_n``
-west   M6      403    the rest of ``desc_``, ``cpl_``, ``m_axi_``, ``reg_`` and
-                      scan
-east   M4      528    ``pass_out_``
-north  M3, M5  4,640  ``core_`` of local cores 0 to 7 of each partition
-south  M3, M5  4,641  ``core_`` of local cores 8 to 15 of each partition, and
-                      ``clk`` on M5
-=====  ======  =====  =========================================================
-
-The counts are those of the layout of run 006.
+=====  ======  ===========  ===========  ================================================
+Edge   Layer   Pins, 1.0    Pins, 1.1    Ports
+=====  ======  ===========  ===========  ================================================
+west   M4      1,103        1,075        ``pass_in_`` (528) and part of ``desc_``,
+                                         ``cpl_``, ``m_axi_``, ``reg_``, scan and
+                                         ``rst_n``
+west   M6      402          430          the rest of ``desc_``, ``cpl_``, ``m_axi_``,
+                                         ``reg_`` and scan
+east   M4      528          528          ``pass_out_``
+north  M3, M5  4,640        4,640        ``core_`` of local cores 0 to 7 of each
+                                         partition
+south  M3, M5  4,641        4,641        ``core_`` of local cores 8 to 15 of each
+                                         partition, and ``clk`` on M5
+=====  ======  ===========  ===========  ================================================
 
 2.2 West and east edges
 -----------------------
@@ -67,55 +73,57 @@ The counts are those of the layout of run 006.
 The pins of the west edge stand in the groups below, at heights in um. The
 ``pass_out_`` pins on the east edge stand at the heights of the ``pass_in_``
 pins, which are those of the partitions' host-bus pins, so a neighbour on
-either side can line up with them.
+either side can line up with them. The unused ``reg_addr[1]`` stands at 0.780
+in both releases, and ``reg_addr[0]`` at 188.364 in 1.0 and 0.876 in 1.1.
 
-==========================================================  ===================  =======
-Ports                                                       y (um)               Run
-==========================================================  ===================  =======
-``reg_`` (``reg_addr[1]`` at 0.780 and ``reg_addr[0]`` at   3.084 to 8.720       006
-188.364, both unused)
-``desc_valid``, ``desc_ready``                              8.848 to 9.232       006
-``scan_in``, ``scan_out``                                   16.524 to 18.192     006
-``pass_in_``, and ``pass_out_`` on the east edge            26.364 to 177.660    006
-``cpl_``                                                    59.628 to 75.408     006
-``scan_en``                                                 68.940               006
-``m_axi_rdata``                                             75.948 to 124.716    006
-``m_axi_rvalid``, ``m_axi_rlast``, ``m_axi_rresp``,         105.516 to 107.280   006
-``m_axi_rready``
-``scan_mode``, ``rst_n``                                    116.624 to 116.652   006
-``m_axi_arvalid``, ``m_axi_arready``                        117.648 to 123.792   006
-``m_axi_arlen``, ``m_axi_araddr``                           126.156 to 135.948   006
-``desc_data``                                               130.192 to 167.312   006
-==========================================================  ===================  =======
+====================================================================  ===================  ===================
+Ports                                                                 y, 1.0 (run 009)     y, 1.1 (run 010)
+====================================================================  ===================  ===================
+``reg_``, other than ``reg_addr[1:0]``                                3.180 to 8.848       3.180 to 8.844
+``desc_valid``, ``desc_ready``                                        8.652 to 9.036       8.592 to 8.940
+``scan_in``, ``scan_out``                                             16.524 to 18.192     16.524 to 18.192
+``pass_in_``, and ``pass_out_`` on the east edge                      26.364 to 177.660    24.204 to 172.236
+``cpl_``                                                              59.792 to 75.756     47.632 to 63.084
+``scan_en``                                                           68.268               62.224
+``m_axi_rdata``                                                       76.304 to 124.716    64.016 to 117.708
+``m_axi_rvalid``, ``m_axi_rlast``, ``m_axi_rresp``, ``m_axi_rready``  101.392 to 104.976   95.436 to 99.756
+``scan_mode``, ``rst_n``                                              116.880 to 116.940   103.500 to 103.568
+``m_axi_arvalid``, ``m_axi_arready``                                  117.900 to 123.660   110.412 to 118.572
+``m_axi_arlen``, ``m_axi_araddr``                                     126.060 to 135.952   120.080 to 132.780
+``desc_data``                                                         137.100 to 167.340   123.280 to 161.168
+====================================================================  ===================  ===================
 
 2.3 Core ports
 --------------
 
-Each core's 145 pins stand in a span of 8.0 to 8.5 um on M3 and M5, above or
+Each core's 145 pins stand in a span of 8.4 to 9.3 um on M3 and M5, above or
 below its port in the partition. Local core n of ``u_partk`` is core 16k+n.
-The spans of ``u_part0`` are listed below, in um along the edge. Each further
-partition adds 153.792 um.
+The spans of ``u_part0`` are listed below, in um along the edge from the
+strip's west end, from the first pin's edge to the last pin's. Each further
+partition adds 153.792 um in both releases. Inside the partition the spans
+of 1.1 lie up to 0.144 um east of 1.0's, so in the strip they move 5.040 to
+5.184 um west with ``u_part0``.
 
-==========  ======  =====================  =======
-Local core  Edge    x in ``u_part0`` (um)  Run
-==========  ======  =====================  =======
-0           north   110.529 to 119.061     006
-1           north   128.673 to 136.773     006
-2           north   146.565 to 154.593     006
-3           north   164.277 to 172.737     006
-4           north   182.385 to 190.449     006
-5           north   200.313 to 208.377     006
-6           north   217.989 to 226.521     006
-7           north   236.133 to 244.233     006
-8           south   109.521 to 117.981     006
-9           south   125.469 to 133.965     006
-10          south   141.345 to 149.841     006
-11          south   157.257 to 165.285     006
-12          south   189.405 to 197.469     006
-13          south   205.317 to 213.345     006
-14          south   221.229 to 229.329     006
-15          south   237.105 to 245.205     006
-==========  ======  =====================  =======
+==========  ======  ======================  ======================
+Local core  Edge    x, 1.0 (run 009)        x, 1.1 (run 010)
+==========  ======  ======================  ======================
+0           north   110.196 to 119.466      105.012 to 114.282
+1           north   128.520 to 136.962      123.336 to 131.778
+2           north   146.412 to 155.646      141.228 to 150.462
+3           north   163.908 to 173.142      158.760 to 167.958
+4           north   181.476 to 190.746      176.436 to 185.670
+5           north   200.088 to 208.566      194.976 to 203.490
+6           north   217.620 to 226.818      212.508 to 221.742
+7           north   235.548 to 244.746      230.400 to 239.670
+8           south   109.188 to 118.386      104.004 to 113.202
+9           south   125.100 to 134.370      119.916 to 129.186
+10          south   140.976 to 150.246      135.864 to 145.062
+11          south   157.320 to 166.554      152.136 to 161.370
+12          south   189.180 to 197.658      184.068 to 192.582
+13          south   205.092 to 213.534      199.980 to 208.458
+14          south   221.004 to 229.518      215.892 to 224.334
+15          south   236.880 to 245.394      231.840 to 240.318
+==========  ======  ======================  ======================
 
 The gap between local cores 11 and 12 holds each partition's control pins
 inside the strip. Every core port takes 235 ps outside the strip in each
@@ -137,7 +145,8 @@ not from the ``clk`` pin. That mean lies one insertion delay after the pin,
 and the registers on port paths stand close to it. The chip's clock tree
 must therefore deliver ``clk`` to the pin earlier than to the registers of
 the neighbouring blocks by the insertion delay below, at each corner, for the
-budgets to hold on both sides.
+budgets to hold on both sides. Sign-off's figures of release 1.0 are listed
+first.
 
 =====================================================  ======================  =======
 Item                                                   Value                   Run
@@ -154,9 +163,33 @@ clock pin slew, worst, TT (limit 60)                   33.3 ps                 0
 partition's own insertion delay, SS, TT, FF            223.8, 170.7, 143.0 ps  007
 =====================================================  ======================  =======
 
-The partition's own delay is part of the strip's. The trees of both levels are
-built of SLVT buffers, so that the balance between them found at the slow
-corner holds at the fast one too.
+The figures of release 1.1 below come from the clock report
+(``scripts/clock_report.py``) on the flow's own extraction of the run-010
+layouts, beside 1.0's on the same extraction. Sign-off's figures of 1.1 are
+given in the record of run 010. The flow's extraction reads the insertion 17
+to 19 ps below sign-off's at the strip and 5 to 7 ps below it in the
+partition (1.0, SS and FF). The report reads SS and FF only, and the port
+registers are the top's own, by late arrival after the mean late arrival.
+The pin's x is read from each layout.
+
+=====================================================  ======================  ======================
+Item, flow extraction                                  1.0 (run 009 layouts)   1.1 (run 010)
+=====================================================  ======================  ======================
+``clk`` pin, x on the south edge, layer M5             408.156 um              403.020 um
+insertion delay, pin to mean arrival, SS               409.7 ps                397.0 ps
+insertion delay, pin to mean arrival, FF               269.2 ps                259.8 ps
+port registers after the mean, worst, SS               25.4 ps                 11.3 ps
+port registers after the mean, worst, FF               27.6 ps                 8.8 ps
+partition's own insertion delay, SS, FF                218.7, 135.8 ps         201.4, 127.7 ps
+=====================================================  ======================  ======================
+
+In 1.1 the strip's insertion delay is 12.7 ps shorter at SS and 9.4 ps
+shorter at FF than in 1.0, and the partition's own is 17.3 and 8.1 ps
+shorter. The partition's own delay is part of the strip's. The trees of both
+levels are built of SLVT buffers, so that the balance between them found at
+the slow corner holds at the fast one too. In 1.1 the clock gates of both
+levels are ICGx2 cells in SLVT, and the top's SRAMs are aimed 50 ps before
+the top region's registers (specification, section 14.1).
 
 
 4. Reset

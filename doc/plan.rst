@@ -713,6 +713,156 @@ the ``clk`` pin, and the tree holds the registers on port paths near that mean.
 The tree is built to meet its slew limit at the slow corner. Clock gates are
 integrated clock-gating cells behind ``lpi_clock_gate``.
 
+14.1 Clock trees
+----------------
+
+The partition's tree starts at a BUFx16f root at its ``clk`` pin and fans out
+through SLVT buffers (BUFx4, BUFx8 and BUFx12f) to the 80 clock gates and the
+registers. Each mirror SRAM is clocked through a BUFx8 of its own, fed two
+buffers above the leaf of the nearest register.
+
+At the top a root buffer stands at the ``clk`` pin in the south band and drives
+a trunk of BUFx16f repeaters both ways along the band. A BUFx6f tap under each
+partition's clock pin feeds that partition. At the west end of the band a
+BUFx12f stem feeds the taps of the top region, of its clock gates and of the
+band's registers, and the register trees are built below these taps. BUFx2
+pads in front of the stem, the taps and the clock gates balance the branches
+at SS. The partitions' registers are aimed 40, 30, 30 and 0 ps after the top's
+(``u_part0`` to ``u_part3``). The clock gates in front of the AXI read-data
+entries (``u_fetch``) and of the descriptor intake (``u_desc_queue``) are aimed
+15 ps before the other branches, since their inputs keep over 200 ps of setup
+slack and need less hold delay with the earlier edge. Each SRAM is clocked
+through a BUFx6f at its pin, fed by a BUFx6f that stands at the stem and takes
+the trunk ahead of the stem's pads, and the balance pads that feed so that the
+SRAM takes the edge 50 ps before the top region's registers. In release 1.0
+the SRAMs hung on nodes of the register tree, which gave them at most about
+20 ps of lead.
+
+Synthesis maps the clock gates to ICGx1_ASAP7_75t_R. Both levels swap them for
+ICGx2_ASAP7_75t_SL before the tree is built, because the tree is balanced
+against its slowest gated branches.
+
+The trees of releases 1.0 and 1.1 are compared in the two tables below, as the
+clock report (``scripts/clock_report.py``) reads them on each level's final
+layout. Levels count the tree cells from the clock pin, the root being level 1,
+and the depth of a clock pin is the number of tree cells in front of it.
+Insertion is the mean over the registers of the midpoint between early and
+late arrival, derates included, which is how sign-off takes the mean. These
+figures come from the flow's own extraction, which reads the insertion 5 to
+19 ps below sign-off's (1.0 at SS: 218.7 against 223.7 ps in the partition,
+409.7 against 426.4 ps at the top). Sign-off's figures are given in the run
+record.
+
+=================================  ===============================  ===============================
+Partition                          1.0                              1.1
+=================================  ===============================  ===============================
+tree levels from ``clk``           7                                7
+BUFx16f_ASAP7_75t_SL               78, the root and 77 at level 6   81, the root and 80 at level 6
+BUFx12f_ASAP7_75t_SL               499, levels 2 to 7               358, levels 2 to 7
+BUFx8_ASAP7_75t_SL                 73, levels 6 and 7               171, levels 3 to 7
+BUFx4_ASAP7_75t_SL                 207, levels 5 to 7               217, levels 6 and 7
+clock gates                        80 ICGx1_ASAP7_75t_R, level 5    80 ICGx2_ASAP7_75t_SL, level 5
+tree cells                         937                              907
+SRAM clock pins                    4, depth 6                       4, depth 5
+registers by depth                 201 at 6, 16,068 at 7            4,829 at 6, 11,440 at 7
+insertion at SS                    218.7 ps                         201.4 ps
+insertion at FF                    135.8 ps                         127.7 ps
+=================================  ===============================  ===============================
+
+In the top's table the partitions' latest registers are taken at the clock
+pin's late arrival plus the longest tree path of the partition's view.
+
+=========================================  ===============================  =====================================
+Top                                        1.0                              1.1
+=========================================  ===============================  =====================================
+tree levels from ``clk``                   18                               18
+BUFx16f_ASAP7_75t_SL, root, trunk, trees   59                               45
+BUFx12f_ASAP7_75t_SL, stem, taps, trees    161                              139
+BUFx8_ASAP7_75t_SL, trees                  77                               128
+BUFx4_ASAP7_75t_SL, trees                  3                                none
+BUFx6f_ASAP7_75t_SL                        7: four partition taps, three    10: four partition taps, three
+                                           SRAM buffers                     SRAM feeds, three SRAM buffers
+BUFx2_ASAP7_75t_SL, pads                   94, levels 3 to 14               156, levels 3 to 14
+clock gates                                26 ICGx1_ASAP7_75t_R, levels     26 ICGx2_ASAP7_75t_SL, levels
+                                           10 to 13                         11 to 15
+tree cells                                 427                              504
+partition clock pins                       depth 9 to 13                    depth 10 to 14
+SRAM clock pins                            3, depth 15                      3, depth 11 to 15
+register depth                             13 to 18                         13 to 18
+insertion at SS                            409.7 ps                         397.0 ps
+insertion at FF                            269.2 ps                         259.8 ps
+partitions' latest registers, SS           434.3 to 482.4 ps                423.6 to 466.1 ps
+SRAM clock pins, late, SS                  435.6 to 452.8 ps                372.1 to 389.1 ps
+registers' mean, late, SS                  440.2 ps                         425.2 ps
+=========================================  ===============================  =====================================
+
+No level's insertion may rise at any corner against release 1.0, and the
+registers on port paths of each level must stay within 33.3 ps (5% of the
+period) of the mean arrival. In 1.1 the insertion falls at both levels and
+both corners. The partition's falls by 17.3 ps at SS and 8.1 ps at FF, and
+the top's own registers' by 12.7 ps at SS and 9.4 ps at FF, which meets the
+first rule. The clock report reads SS and FF only. The port registers stand
+from 11.3 ps before to 5.9 ps after the mean in the partition (1.0: up to
+12.0 ps after) and, among the top's own registers, from 24.0 ps before to
+11.3 ps after it (1.0: up to 27.6 ps after), which meets the second rule at
+both levels.
+
+14.2 Hold budget
+----------------
+
+Hold is judged at FF. An input captured at a port register needs about 8 ps
+(the hold uncertainty), plus 5% of the level's mean late insertion at FF for
+the variation on the clock path, plus the register's offset after the mean
+arrival, from which the neighbour's launch is timed. An offset before the mean
+adds nothing. Each port group is budgeted with its worst register at SS or FF.
+The budgets of 1.1 come from the 1.1 clock report, those of 1.0 from the 1.0
+report, and all are in ps.
+
+The partition's groups take the budgets below, on a mean late insertion at FF
+of 137.3 ps (1.0: 146.4 ps).
+
+=====================  =====  ============  ======  ==========  ==========
+Port group             Ports  Worst offset  Corner  Budget 1.1  Budget 1.0
+=====================  =====  ============  ======  ==========  ==========
+``bc_in_``             208    3.6           SS      18.5        26.0
+``bc_out_``            208    3.6           SS      18.5        26.0
+``pass_in_``           528    2.7           SS      17.5        20.0
+``pass_out_``          528    2.7           SS      17.5        20.0
+``core_w``             2,304  5.9           FF      20.8        27.3
+``core_credit``        16     4.9           FF      19.8        25.4
+``cfg_``, ``stat_``    88     3.4           FF      18.2        19.3
+``scan_``              33     1.8           FF      16.7        19.2
+=====================  =====  ============  ======  ==========  ==========
+
+The top's groups take the budgets below, on a mean late insertion at FF of
+277.6 ps (1.0: 288.1 ps). For a group that ends at a partition pin the report
+takes the offset of the partition's latest register (its clock pin's late
+arrival plus the longest tree path of the view), which bounds the port
+registers behind the pin. The partitions are aimed 0 to 40 ps after the top's
+registers (section 14.1).
+
+=====================  =====  =====================  ============  ======  ==========  ==========
+Port group             Ports  Offset taken at        Worst offset  Corner  Budget 1.1  Budget 1.0
+=====================  =====  =====================  ============  ======  ==========  ==========
+``desc_``              258    port registers         4.3           SS      26.2        36.3
+``cpl_``               34     port registers         2.0           SS      23.9        22.4
+``m_axi_``             575    port registers         11.3          SS      33.2        50.0
+``reg_``               75     port registers         5.5           SS      27.4        24.3
+``pass_in_``           528    partition's latest     40.6          SS      62.5        64.6
+``pass_out_``          528    partition's latest     -1.6          SS      21.9        22.4
+``core_``, inputs      64     partition's latest     40.9          SS      62.7        64.6
+``core_``, outputs     9,216  partition's latest     40.9          SS      62.7        64.6
+``scan_``              34     partition's latest     40.6          SS      62.5        64.6
+=====================  =====  =====================  ============  ======  ==========  ==========
+
+Where a path's own delay falls short of its budget, hold is repaired. The
+partition uses BUFx2 and BUFx4, first on the functional paths to a 7 ps
+margin (6 ps on extracted wires) and then on the scan links to a 2 ps margin.
+The top uses the kit's delay cells HB1xp67 to HB4xp67 in the repair after the
+tree, and BUFx2 and BUFx4 on routed wires, where a delay cell can land at a
+driver and take a long wire. The router's padding of ends that meet their
+margin narrowly is turned off in every repair of both levels.
+
 
 15. Floorplan
 =============
@@ -720,41 +870,73 @@ integrated clock-gating cells behind ``lpi_clock_gate``.
 15.1 Strip
 ----------
 
-The strip is 716.148 um long and 189.288 um tall, 135,558 um\ :sup:`2`. From
-west to east it holds the top region and ``u_part0`` to ``u_part3``, above a
-top-level band along the south edge. The regions are placed as below, in um
-from the strip's south-west corner.
+The strip is 711.072 um long and 183.000 um tall, 130,126 um\ :sup:`2`, an
+aspect of 3.89 to 1 (release 1.0: 716.148 x 189.288 um, 135,558
+um\ :sup:`2`). From west to east it holds the top region and ``u_part0`` to
+``u_part3``, above a top-level band along the south edge. The regions are
+placed as below, in um from the strip's south-west corner.
 
 ==============  ==================  ==================
 Region          x                   y
 ==============  ==================  ==================
-top region      0 to 96.120         0 to 189.288
-``u_part0``     103.680 to 251.262  17.280 to 185.760
-``u_part1``     257.472 to 405.054  17.280 to 185.760
-``u_part2``     411.264 to 558.846  17.280 to 185.760
-``u_part3``     565.056 to 712.638  17.280 to 185.760
-south band      96.120 to 716.148   0 to 17.280
+top region      0 to 91.206         0 to 183.000
+``u_part0``     98.496 to 246.186   17.280 to 179.280
+``u_part1``     252.288 to 399.978  17.280 to 179.280
+``u_part2``     406.080 to 553.770  17.280 to 179.280
+``u_part3``     559.872 to 707.562  17.280 to 179.280
+south band      91.206 to 711.072   0 to 17.280
 ==============  ==================  ==================
 
 The partition origins sit on a grid of 1.728 by 8.64 um, on which the tracks
 of every routing layer line up, so the partitions' pins stay on the top's
-tracks. The top region is 95.04 um wide inside a 1.08 um die margin. Each
-partition is placed 6 um east of the top region or of the partition before
-it, rounded up to the grid. That leaves 7.56 um west of ``u_part0`` and
-channels of 6.21 um between the partitions, within the specification's limit
-of 12 um. East of ``u_part3`` a 0.27 um halo, 2.16 um of rows for the
-``pass_out_`` port buffers and the die margin add 3.51 um.
+tracks. Each partition is placed 6 um east of the top region or of the
+partition before it, rounded up to the grid. That leaves 7.290 um west of
+``u_part0`` and channels of 6.102 um between the partitions (1.0: 7.56 and
+6.21 um), within the specification's limit of 12 um, and the partitions stay
+153.792 um apart. East of ``u_part3`` a 0.27 um halo, 2.16 um of rows for the
+``pass_out_`` port buffers and the die margin add 3.510 um.
 
-The height is the 17.28 um band, the 168.48 um partition and 3.528 um above
-it, which hold a halo, 2.16 um of rows for the buffers of the north
-``core_`` pins and the die margin.
+The top region is 90.126 um wide inside a 1.08 um die margin (1.0: a fixed
+95.04 um). Its width follows from the region's finished standard-cell area
+at 40% utilization outside its three SRAMs, over the core height of
+180.84 um, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Value
+   * - cells in the region when finished, 1.0's 3,811 um\ :sup:`2` (run 008)
+       less about 150 um\ :sup:`2` of hold buffers that 1.1 removes
+     - 3,660 um\ :sup:`2`
+   * - area at 40%
+     - 9,150 um\ :sup:`2`
+   * - two fakeram7_256x256 of 33.25 x 84.0 um and one fakeram7_64x256 of
+       33.25 x 46.8 um
+     - 7,142.1 um\ :sup:`2`
+   * - region area needed
+     - 16,292.1 um\ :sup:`2`
+   * - width over the 180.84 um core height, 90.091 um, on the 0.054 um site
+       grid
+     - 90.126 um
+
+The height is now set by the staging column. Its 10.8 um of band rows,
+168.96 um of SRAMs and a 2.16 um halo reach 181.92 um, and the die margin
+makes 183.000 um. The partitions alone would need 182.808 um: the 17.28 um
+band, the 162.0 um partition and 3.528 um above it, which hold a halo,
+2.16 um of rows for the buffers of the north ``core_`` pins and the die
+margin. The partitions' north edge therefore stands 3.72 um below the strip's.
 
 15.2 Partition size
 -------------------
 
-The partition outline follows from the standard-cell area of its synthesized
-netlist at 56% utilization, defined as standard-cell area over core area less
-the SRAM footprints. The floorplan script derives it as below.
+The partition outline follows from its finished standard-cell area at 56%
+utilization, defined as standard-cell area over core area less the SRAM
+footprints. Release 1.0 sized it from the synthesized netlist with 17% of
+growth in layout and finished at 53.5%. Release 1.1 starts from 1.0's
+finished area instead, and the floorplan script derives the outline as
+below.
 
 .. list-table::
    :header-rows: 1
@@ -762,59 +944,74 @@ the SRAM footprints. The floorplan script derives it as below.
 
    * - Item
      - Value
-   * - synthesized netlist, 40,702 cells
-     - 7,302 um\ :sup:`2`
-   * - growth as each flip-flop becomes a scan flip-flop
-     - 1,185 um\ :sup:`2`
-   * - growth in layout by port buffers, clock tree, hold buffers and
-       repair, 17%
-     - 1,443 um\ :sup:`2`
-   * - standard-cell area when finished
-     - 9,929 um\ :sup:`2`
+   * - finished standard-cell area of 1.0 (run 009's sign-off)
+     - 9,573.7 um\ :sup:`2`
+   * - the same, less about 60 um\ :sup:`2` of hold buffers that 1.1
+       removes
+     - 9,510 um\ :sup:`2`
    * - area at 56%
-     - 17,731 um\ :sup:`2`
+     - 16,982.1 um\ :sup:`2`
    * - four fakeram_256x128 of 16.72 x 84.0 um
-     - 5,618 um\ :sup:`2`
+     - 5,617.9 um\ :sup:`2`
    * - core area needed
-     - 23,349 um\ :sup:`2`
-   * - core at an aspect of 165 to 145, the width on the 0.054 um site grid
-       and the height on a 2.16 um grid of whole rows and M4 tracks
-     - 143.262 x 164.160 um, 23,518 um\ :sup:`2`
+     - 22,600.1 um\ :sup:`2`
+   * - core height, fixed three rows of 2.16 um below 1.0's 164.16 um
+     - 157.68 um
+   * - core width, 22,600.1 um\ :sup:`2` over 157.68 um (143.329 um),
+       rounded up to the 0.054 um site grid
+     - 143.370 um
+   * - core
+     - 143.370 x 157.680 um, 22,606.6 um\ :sup:`2`
    * - outline with a 2.16 um margin
-     - 147.582 x 168.480 um, 24,865 um\ :sup:`2`
+     - 147.690 x 162.000 um, 23,925.8 um\ :sup:`2`
 
-The pin rows and the SRAM band alone would fit in about 123 x 147 um, so the
-cell area sets the outline. The finished layout of run 006 holds 9,762
-um\ :sup:`2` of standard cells, 54.5% of the core outside the SRAMs.
-Sign-off's utilization figure counts the SRAMs as cells and reads 65.8% for
-the same layout.
+The 1.0 outline was 147.582 x 168.480 um (24,865 um\ :sup:`2`) on a core of
+143.262 x 164.160 um. The height is fixed rather than derived, because the
+strip is the partition core plus 25.128 um tall and the staging column needs
+a strip core of at least 180.84 um (section 15.1). So the partition core
+stays at least 157.68 um tall, and the rest of the shrink comes from the
+width. The pin rows and the SRAM band alone would fit in about 123 x 147 um,
+so the cell area still sets the outline.
 
-The cell counts of both levels are listed below. The cell ceilings of
-section 18 are about twice the synthesized counts, rounded up to the
-thousand.
+If the finished layout falls outside 55.0 to 57.0% by the project's floorplan
+check (``scripts/check_floorplan.py``), the outline is derived again from that
+layout's finished area, once only. On the layout of run 010 the check reads
+9,474.7 um\ :sup:`2` of standard cells over 16,988.7 um\ :sup:`2` of core
+outside the SRAMs, 55.8%, so the outline stands. Sign-off's own utilization
+figure counts the SRAMs as cells and reads higher.
 
-===============  ===========  =====================  ===============
-Level            Synthesized  Synthesized, less      Finished,
-                 cells        buffers and tie cells  run 006
-===============  ===========  =====================  ===============
-``lpi_part``     40,702       40,685                 57,782
-``socorro_lpi``  16,265       16,263                 44,501
-===============  ===========  =====================  ===============
+The cell counts of both levels are listed below. The finished counts are
+those of the final DEF without fillers, tap cells, SRAMs and partitions, for
+1.0 on the layouts signed off in run 009 and for 1.1 on those of run 010. The
+cell ceilings of section 18 are about twice the synthesized counts, rounded up
+to the thousand.
+
+===============  ===========  =====================  =============  =============
+Level            Synthesized  Synthesized, less      Finished, 1.0  Finished, 1.1
+                 cells        buffers and tie cells  (run 009)      (run 010)
+===============  ===========  =====================  =============  =============
+``lpi_part``     40,702       40,685                 52,493         51,146
+``socorro_lpi``  16,265       16,263                 40,198         34,546
+===============  ===========  =====================  =============  =============
 
 15.3 Partition layout
 ---------------------
 
 The 16 core ports stand in two rows of eight tiles, local cores 0 to 7 along
 the north edge and 8 to 15 along the south edge, in order of index from west to
-east. Each tile is 16 to 18 um wide, with the port's logic under its pins. The
-south row leaves a 16 um gap at its middle for the control pins.
+east, with each port's logic under its pins. A north tile is an eighth of the
+core width, 17.921 um, and a south tile an eighth of the core width less the
+16 um gap that the south row leaves at its middle for the control pins,
+15.921 um (1.0: 17.908 and 15.908 um).
 
-The middle band is 88 um tall, the 84 um of the mirror SRAMs and their
-halos, and leaves rows of about 38 um for the tiles. It holds the four mirror
-SRAMs as two facing pairs, each pair with its multiplexers between the two
-SRAMs. The stations, the mirror control, the replay scheduler and the fan-out
-drivers sit between the pairs. The broadcast word and the replay lane leave
-there side by side and reach all 16 output registers in one cycle.
+The middle band is 88 um tall, the 84 um of the mirror SRAMs and their 2 um
+halos. The SRAMs stand from 36.72 to 120.72 um above the core's south edge,
+which leaves rows of 34.72 um south of the band and 34.96 um north of it for
+the tiles (1.0: 39.04 and 37.12 um). The band holds the four mirror SRAMs as
+two facing pairs, each pair with its multiplexers between the two SRAMs. The
+stations, the mirror control, the replay scheduler and the fan-out drivers
+sit between the pairs. The broadcast word and the replay lane leave there
+side by side and reach all 16 output registers in one cycle.
 
 The host-bus and broadcast pins stand at equal heights on the west and east
 edges, so the buses run straight through each partition and line up across
@@ -824,24 +1021,77 @@ of the band and half south of it. The core pins alternate between M5 and M3.
 The ``clk``, ``rst_n``, scan, ``cfg_enable`` and ``stat_`` pins stand in the
 gap on the south edge, facing the band, on M5 and M3 as well.
 
+The busiest cut through the partition is a vertical one through any of the
+four SRAM columns. Every line that runs west to east crosses it: the host bus
+(528 lines: data, valid and tag), the broadcast word (208: valid, data, slot,
+version, word index, last and the 64-bit mask) and the replay lane (159: data,
+slot, version, word index, last and the 16-bit port mask). The broadcast
+word's local copy (160 lines, with the 16-bit local mask) also crosses it on
+its way from the stations to the tiles beyond the cut. The horizontal layers
+M2, M4 and M6 offer the tracks below across the core height at such a cut,
+counted at the pitches of the kit's technology LEF. The SRAMs block M1 to M4
+over their 84 um and leave M6 free. The kit's track grid lays M2 at seven
+tracks per 0.27 um row, one of them on the row's rail, and the M6 supply
+straps cover some 16% of the M6 tracks. Both deductions are counted in the
+layout's track grid and straps.
+
+==================================================  =========  =========
+Item                                                1.0        1.1
+==================================================  =========  =========
+core height                                         164.16 um  157.68 um
+height beside the SRAM at the cut                   80.16 um   73.68 um
+M2 tracks beside the SRAM, 0.036 um pitch           2,226      2,046
+M4 tracks beside the SRAM, 0.048 um pitch           1,670      1,535
+M6 tracks over the core height, 0.064 um pitch      2,565      2,463
+tracks at the LEF pitches                           6,461      6,044
+less M2 tracks off the kit's grid or on the rails   444        408
+less M6 tracks under the supply straps              411        397
+tracks left                                         5,606      5,239
+host bus, broadcast word and replay lane            895        895
+the same with the broadcast word's local copy       1,055      1,055
+lines over tracks left                              16.0 to    17.1 to
+                                                    18.8%      20.1%
+==================================================  =========  =========
+
+The 1.1 outline leaves 367 fewer tracks at the cut, all beside the SRAMs,
+and the buses take at most a fifth of what is left. Across the band itself
+only M6 is open, 1,312 tracks over the SRAMs' 84 um at the LEF pitch before
+the straps, the same in both releases, since the outline keeps the band. M2
+also carries the cells' own connections, so its count is an upper bound.
+
 15.4 Top region
 ---------------
 
 The two staging SRAMs (fakeram7_256x256, 33.25 x 84.0 um) are stacked at the
-east side of the top region, from x = 62.856 to 96.106, with their pins facing
-west and ``u_stage_hi`` above ``u_stage_lo``. The column is 168.96 um tall and
-stands on 10.8 um of band rows at the south edge, so the band continues west
-under it. The descriptor SRAM (fakeram7_64x256, 33.25 x 46.8 um) stands near
-the north-west corner with its pins facing east, towards the intake logic. The
-fetch unit, the assembler, the allocator, the registers and the root fill the
-space between the two SRAM columns and around the descriptor SRAM. The root
-word register stands at the staging SRAM pins. The root's outputs and the host
-bus cross the staging column on M6, about 40 um from the root to ``u_part0``.
+east side of the top region, from x = 57.888 to 91.138 um (1.0: 62.856 to
+96.106 um), with their pins facing west and ``u_stage_hi`` above
+``u_stage_lo``. The column is 168.96 um tall and stands on 10.8 um of band
+rows at the south edge, so the band continues west under it. The descriptor
+SRAM (fakeram7_64x256, 33.25 x 46.8 um) stands near the north-west corner with
+its pins facing east, towards the intake logic. The SRAMs are placed as below,
+in um from the strip's south-west corner.
 
-The region has about 10,640 um\ :sup:`2` outside its SRAMs. The top's
-synthesized netlist takes 2,817 um\ :sup:`2`, and its finished layout
-5,116 um\ :sup:`2`, part of which stands in the band and in the rows above and
-east of the partitions.
+======================================  ==================  ==================
+SRAM                                    x                   y
+======================================  ==================  ==================
+``u_staging.u_stage_lo.u_macro``        57.888 to 91.138    10.800 to 94.800
+``u_staging.u_stage_hi.u_macro``        57.888 to 91.138    95.760 to 179.760
+``u_desc_queue.u_queue_ram.u_macro``    15.120 to 48.370    132.960 to 179.760
+======================================  ==================  ==================
+
+The fetch unit, the assembler, the allocator, the registers and the root fill
+the space between the two SRAM columns and around the descriptor SRAM. The
+root word register stands at the staging SRAM pins. The root's outputs and the
+host bus cross the staging column on M6, about 40 um from the root to
+``u_part0``.
+
+The region's core is 90.126 x 180.84 um, of which 9,156 um\ :sup:`2` lie
+outside its SRAMs (1.0: about 10,640 um\ :sup:`2`). It is sized for 40%
+utilization there (section 15.1). The top's synthesized netlist takes
+2,817 um\ :sup:`2`. The finished 1.1 layout of run 010 holds
+4,778 um\ :sup:`2` of standard cells, part of which stands in the band and in
+the rows above and east of the partitions, and 3,510 um\ :sup:`2` of them have
+their origin in the region, 38.3% of its free area.
 
 The ``pass_in_`` pins on the west edge and the ``pass_out_`` pins on the east
 edge stand at the heights of the partitions' host-bus pins. The ``desc_`` and
@@ -852,7 +1102,7 @@ tiles.
 15.5 South band
 ---------------
 
-The band runs under the partitions from x = 96.12 to the east edge. It
+The band runs under the partitions from x = 91.206 to the east edge. It
 carries the clock trunk, the partition resets, the scan hops and ``scan_en``,
 and each partition's ``cfg_enable`` and ``stat_`` lines. None of these can
 cross a partition at the top level, because the partitions own M1 to M6 and
@@ -1199,4 +1449,5 @@ The RTL is frozen at commit 9658a5f, the last change to ``rtl/``. A later
 change needs a reason from a report, a review finding or a failing test.
 
 The sizes and outlines of section 15 are those of the frozen netlists and of
-the layouts of run 006.
+the release 1.1 layouts of run 010, with release 1.0's where a sentence
+compares them.
