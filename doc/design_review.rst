@@ -267,6 +267,14 @@ a cut over the SRAMs (about 63%, routable with the M4 share of the buses in the
 port rows), the IR split, and the locked periods, modes, uncertainties, port
 budgets, layers and SRAM powers.
 
+The review of release 1.1 recomputed and found sound: the 1.0 outline
+arithmetic, channels of 6.0 to 7.7 um for any width on the 1.728 um grid, the
+strip's aspect (3.78 in 1.0, 3.92 after a three-row cut), about 1,110
+horizontal tracks through the band with the host-bus pins in 34.8 um rows,
+no register added to the 7-cycle broadcast or the 4-cycle host bus, the port
+budgets summing within the cycle, the IR shares, the bump rows on a shorter
+strip and the clock pin inside the floorplan check's window.
+
 Two notes were kept. The staging column (168 um) nearly fills the strip's
 height. Sign-off's utilization figure counts the SRAMs and reads about 66%
 where the specification's definition reads 56%.

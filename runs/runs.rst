@@ -24,8 +24,19 @@ Run   Level         Stage        WNS        TNS       Hold      Overflow  DRC   
 007   socorro_lpi   sign-off     +0         0         +4.89     0         0      21.5% (top)  SIGNOFF PASS; IR 1.90%, ECO
 008   lpi_part      release      +0         0         +8.23     0         0      53.5%        SIGNOFF PASS, release bars
 008   socorro_lpi   release      +0         0         +4.89     0         0      21.5% (top)  SIGNOFF PASS, release bars
+010   lpi_part      route        +0         0         +6.65     0         0      56.1%        1.1 outline, three rows lower
+010   lpi_part      route        +0         0         +6.15     0         0      56.1%        router's hold padding off
+010   lpi_part      route        +0         0         +6.16     0         0      55.7%        clock gates ICGx2 SLVT
+010   socorro_lpi   route        +18.3      0         +3.15     0         0      n/a          hold 1,939; SRAMs early
+010   lpi_part      sign-off     +0         0         n/a       0         0      55.8%        FAIL electrical, port buffers
+010   lpi_part      sign-off     +0         0         +3.03     0         0      55.9%        FAIL goals, power 69.92 mW
+010   socorro_lpi   sign-off     n/a        n/a       -16.4     0         0      n/a          stopped; hold at a lockup latch
+010   lpi_part      sign-off     +0         0         +3.12     0         0      55.8%        SIGNOFF PASS, --record
+010   socorro_lpi   sign-off     +0         0         n/a       0         0      38.3% (top)  FAIL ir 2.30%, goals; stopped
 ====  ============  ===========  =========  ========  ========  ========  =====  ===========  ================================
 
-Run 009 made no layout. It changed only the bench and the project's own
+Run 010 lays out release 1.1; its record is ``010_release_1_1.rst``, and
+the rows above are the attempts that decided something, with their
+figures. Run 009 made no layout. It changed only the bench and the project's own
 checks, and both levels gave SIGNOFF PASS again on the layouts of run 008
 with the new bench. Its record is ``009_bench.rst``.

@@ -2,18 +2,18 @@ name,figure,value
 lpi_part,bench_block_cycles,128
 lpi_part,bench_passthrough_cycles,4
 lpi_part,bench_replay_block_cycles,128
-lpi_part,cell_area_um2,9573.69
-lpi_part,core_area_um2,23517.9
-lpi_part,die_area_um2,24864.6
+lpi_part,cell_area_um2,9474.73
+lpi_part,core_area_um2,22606.6
+lpi_part,die_area_um2,23925.8
 lpi_part,excepted_endpoints,0
 lpi_part,exceptions,2
-lpi_part,hold_slack_ns,0.008232
+lpi_part,hold_slack_ns,0.003121
 lpi_part,period_ns,0.666667
-lpi_part,power_mw,69.6927
+lpi_part,power_mw,69.3384
 lpi_part,setup_slack_ns,0
 lpi_part,synth_cells,40702
 lpi_part,timed_endpoints,72564
-lpi_part,wire_length_um,597790
+lpi_part,wire_length_um,594152
 socorro_lpi,bench_block_cycles,128
 socorro_lpi,bench_passthrough_cycles,4
 socorro_lpi,bench_replay_block_cycles,128

@@ -12,137 +12,127 @@ level (`socorro_lpi`) and four instances of one hardened partition
 
 ![Top-level layout, west to east: top region with the staging column, u_part0 to u_part3](doc/images/socorro_lpi.png)
 
-The picture is the routed strip of run 007 (commit 6e77ff4), which run 008
-rebuilt byte for byte from the release commit, drawn by
-`make readme-picture` with the supply grid hidden: the top's SRAMs and
-cells at the west end, the four partitions with their mirror SRAMs, the
-channels between them and the band of rows along the south edge. The
-partition alone is in [doc/images/lpi_part.png](doc/images/lpi_part.png).
+The picture is the routed strip of release 1.1 (run 010, layouts of commit
+b7b73ef), drawn by `make readme-picture` with the supply grid hidden: the
+top's SRAMs and cells at the west end, the four partitions with their mirror
+SRAMs, the channels between them and the band of rows along the south edge.
+The partition alone is in [doc/images/lpi_part.png](doc/images/lpi_part.png).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is signed off. Run 008 ([runs/008_release.rst](runs/008_release.rst))
-took a clean clone of the release commit 22e3149 through `make signoff`:
-both levels rebuilt from the RTL to GDS, `SIGNOFF PASS lpi_part` (29
-checks), `SIGNOFF PASS socorro_lpi` (31 checks, the `levels` check on the
-partition's GDS among them), and every own check of the project, ending
-with the bus plan generated from these layouts and matched against the
-specification's table. `make release` then ran `signoff run --release` on
-each level: SIGNOFF PASS at both. The rebuilt layouts are byte for byte
-those of run 007 (final DEF of each level and the partition's timing
-views), so the figures below are the same in both runs. `signoff/pending`
-is empty.
+Release 1.1 is not yet released. Both levels of its layouts (commit
+b7b73ef) went through a whole `signoff run --record` in run 010: `SIGNOFF PASS lpi_part` (28 checks). The top's run failed two checks, IR drop
+and its goals, passed every other check that it reached, and was stopped
+before its last checks (mutants and record among them), so it gave no
+verdict: the top is not signed off. The release
+procedure, `make signoff` and then `make release` from a clean checkout of
+the release commit, has not been run on 1.1; until it has, release 1.0 is the
+signed-off release.
 
-Since the release, run 009 ([runs/009_bench.rst](runs/009_bench.rst)) has
-changed only the testbench and the project's own checks: new bench cases
-for the mutants that survived 1.0, a partition-level bench, a probe of the
-states those mutants need, and flat timing at the typical corner. The
-RTL, constraints, flow and layouts are those of release 1.0, and every
-layout figure below is run 008's.
+Release 1.1 lays out the frozen RTL again: the partition at the
+specification's 56% utilization on a core three rows lower, the top's hold
+repair cut at its causes and each level's power below release 1.0's. The
+RTL (commit 9658a5f) and the bench, locked as it stands at commit c12ecb9,
+are those of 1.0, and so are the port budgets, uncertainties, derates and
+the flow's hold margins. The flow scripts, the floorplans and the sign-off
+goals changed. The record of the work, with each attempt and its figures
+before and after, is [runs/010_release_1_1.rst](runs/010_release_1_1.rst).
 
-Delivered: the RTL and its self-checking testbench, the reference and
-protocol models, constraints by mode, the layout flow of both levels with
-its ECO stage, the sign-off configurations, the hand-off views (`make
-views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both
-levels, each checked to load), the bus plan generated from the signed-off
-layouts ([doc/bus_plan.rst](doc/bus_plan.rst)), the interface specification
-([doc/interface.rst](doc/interface.rst)) and the integration notes
-([doc/integration.rst](doc/integration.rst)).
+The table compares the two releases. 1.0's figures come from runs 008 and
+009; 1.1's from run 010 on the layouts of commit b7b73ef, sign-off's where
+the row says so and the flow's own otherwise. Insertion delays from the
+flow's extraction read 5 to 19 ps below sign-off's.
 
-Known limitations:
+| Figure | lpi_part 1.0 | lpi_part 1.1 | socorro_lpi 1.0 | socorro_lpi 1.1 |
+|---|---|---|---|---|
+| Utilization (floorplan check) | 53.5% | 55.8% | 35.2% of the top region | 38.3% of the top region |
+| Outline | 147.582 x 168.480 um, 24,865 um2 | 147.690 x 162.000 um, 23,926 um2 | 716.148 x 189.288 um, 135,558 um2 | 711.072 x 183.000 um, 130,126 um2 |
+| Finished cells | 55,894 | 54,439 | 44,704 | 38,921 |
+| Hold buffers | 1,557 | 221 | 7,635 | 1,082 |
+| Port buffers | 3,729 | 3,721 | 11,308 | 11,309 |
+| Other timing repair | 6,524 (5,569 rebuffers) | 6,578 (5,593 rebuffers) | 4,471 (3,229 slew buffers) | 5,229 (4,189 slew buffers) |
+| Clock insertion, sign-off | 224 ps SS, 143.0 ps FF | 204.1 ps SS, 157.0 ps TT, 132.8 ps FF | 426.4 ps SS, 288.4 ps FF | not read (the top's run was stopped before its report) |
+| Clock insertion, flow's extraction | 218.7 ps SS, 135.8 ps FF | 201.4 ps SS, 127.7 ps FF | 409.7 ps SS, 269.2 ps FF (own registers) | 397.0 ps SS, 259.8 ps FF (own registers) |
+| Power at TT, sign-off | 69.69 mW | 69.34 mW | 335.47 mW strip, 56.70 mW own | 332.23 mW strip, 54.88 mW own |
 
-- The SRAMs have typical timing views only. Paths through them are derated
-  by 10% and their figures are estimates, as are the SRAM powers, which are
-  the specification's assumptions.
-- Sign-off's DRC runs on a sample of each layout's windows (51 of 255 in
-  the partition, 274 of 1,368 at the top), and ASAP7 has no LVS deck: the
-  GDS is traced to the cells' pins. ASAP7 has no antenna rules.
-- The interface review against the RTL found behaviour that differs from the
-  plan without breaking the bench: a credit pulse at a full count followed by
-  a write two cycles later sets no error and leaves the port one credit over
-  the core's room, `stat_drained` falls when word 0 of a slot's next version
-  reaches the partition rather than when a port accepts it, and a binding
-  also waits for fetch and assembly to be idle. The RTL is frozen, so these
-  stand in the interface specification as the design behaves.
-- Mutants: release 1.0 caught 27 of 30 at each level, and 19 and 18 of 20
-  in control logic. Run 009 ([runs/009_bench.rst](runs/009_bench.rst)) took
-  each survivor in turn and changed only the bench. The top now catches 28
-  of 30 and 19 of 20, and the partition through the top's bench still 27 of
-  30 and 19 of 20. Of the seven survivors left, three act only from a
-  power-up value of an unreset register, which no bench can set, and stay
-  listed as a weakness of the bench. Three need a state that the design
-  cannot reach under its input rules. The last, in the partition's mirror,
-  is caught by a new partition bench, which a release run does not count.
-  The record gives the argument for each.
+Power by group at TT (sign-off's power check), in mW, with the top's own
+power as the strip less four partitions:
+
+| Group | lpi_part 1.0 | lpi_part 1.1 | top's own 1.0 | top's own 1.1 |
+|---|---|---|---|---|
+| clock tree | 4.583 | 4.538 | 3.072 | (25.238 for the three |
+| registers | 16.918 | 16.954 | 5.408 | logic groups together) |
+| combinational | 15.422 | 15.076 | 18.584 | |
+| SRAMs | 32.770 | 32.770 | 29.635 | 29.64 |
+| total | 69.693 | 69.338 | 56.70 | 54.88 |
+| leakage, of the total | 0.669 | 0.661 | 0.454 | not read |
+
+The top's 1.1 groups come from its goal check (the run was stopped before
+its report was written); the SRAMs are the strip less four partitions less
+the top's logic.
+
+Release 1.0 is signed off (run 008, release commit 22e3149). Its design with
+the locked bench is commit c12ecb9, whose RTL, constraints and flow equal
+those of 22e3149, and whose full sign-off passed at both levels with the
+bench of run 009 (`SIGNOFF PASS lpi_part`, 29 checks, and `SIGNOFF PASS
+socorro_lpi`, 31 checks). `make signoff` in a checkout of c12ecb9 rebuilds
+the 1.0 layouts.
 
 ## Targets and results
 
-The table holds the specification's targets against the figures measured
-on the layouts of the release run 008 ([runs/008_release.rst](runs/008_release.rst)),
-built from the release commit 22e3149; the RTL is that of commit 9658a5f.
-The layouts are those of run 007 ([runs/007_closure.rst](runs/007_closure.rst)),
-built then from commit 6e77ff4, byte for byte, and each figure is the same
-in both runs. The rows that name run 009 come from its bench and own
-checks on the same layouts. Setup is at the slow corner and hold at the
-fast corner. Each figure comes from `signoff` or from the project's own
-check named in its row.
+The table holds the specification's targets against the figures of the 1.1
+layouts (commit b7b73ef, run 010); the RTL is that of commit 9658a5f. Setup
+is at the slow corner and hold at the fast corner. Each figure names the run
+and the check that gave it; a row that still gives a 1.0 figure says so.
 
-| Target | Specification | Measured | From |
+| Target | Specification | Measured, 1.1 | From |
 |---|---|---|---|
-| Main clock, setup at SS with OCV | 666.667 ps, 20 ps uncertainty | met at both levels in both modes (worst 0 ps on the scan lockup latches, which borrow) | `signoff` slack, run 008 |
-| Hold at FF | 8 ps uncertainty | partition +8.23 ps, top +4.89 ps | `signoff` slack, run 008 |
-| Flat timing across both levels | closes | closed in both modes at SS and FF: host bus +35.85 ps setup, +4.84 ps hold; worst setup 0 ps (lockup latches), worst hold +4.84 ps; every bus meets | `scripts/flat_timing.py`, [doc/bus_plan.rst](doc/bus_plan.rst) |
-| Flat timing at TT | closes | closed in both modes: worst setup 0 ps (lockup latches), worst hold +11.88 ps (func) and +15.71 ps (shift), host bus +113.49 ps setup | `scripts/flat_timing.py`, run 009 on the 1.0 layouts, commit 608d10b |
-| Modes | func, and shift at 200 MHz | both timed at SS and FF | `signoff` slack |
-| Broadcast latency, staging read to farthest port pin | at most 7 cycles | 7 cycles (6 registers) to the core pins of `u_part3` | `scripts/broadcast_depth.py` on the final netlists |
-| Pass-through bus | exactly 4 cycles | 4 | bench `passthrough_cycles` |
-| One 2 KB block to all 64 cores | 128 cycles | 128 | bench `block_cycles`, also with replay; unchanged in run 009 |
-| Mutants caught, all and control | at least 85% and 70% | top 28 of 30 (93%) and 19 of 20 (95%); partition 27 of 30 (90%) and 19 of 20 (95%) through the top's bench, 28 of 30 (93%) with the partition bench | `signoff` mutants, run 009, bench of commit 20cf741 |
-| RTL coverage, lines and branches | 90% each | top 99.53% and 99.38%, partition 100% and 100% | `signoff` coverage, run 009 |
+| Main clock, setup at SS with OCV | 666.667 ps, 20 ps uncertainty | partition met in both modes (worst 0 ps, the lockup latches, which borrow); top met in both modes | `signoff` slack, run 010 |
+| Hold at FF | 8 ps uncertainty | partition +3.12 ps in both modes; top met in both modes (sign-off slack check passed) | `signoff` slack, run 010 |
+| Flat timing across both levels at SS, TT and FF | closes | closed in both modes at all three corners: worst setup 0 ps (lockup latches), worst hold +0.77 ps (func, FF), host bus +60.75 ps setup at SS | `scripts/flat_timing.py`, run 010 |
+| Broadcast latency, staging read to farthest port pin | at most 7 cycles | 7 cycles (6 registers) to the core pins of `u_part3` | `scripts/broadcast_depth.py` on the final netlists, run 010 |
+| Pass-through bus | exactly 4 cycles | 4 | bench `passthrough_cycles`, run 010 |
+| One 2 KB block to all 64 cores | 128 cycles | 128, also with replay | bench `block_cycles`, run 010 |
+| Mutants caught, all and control | at least 85% and 70% | partition 28 of 30 (93%) and 19 of 20 (95%), top not run (the top's run was stopped first) | `signoff` mutants, run 010 |
+| RTL coverage, lines and branches | 90% each | partition 100% and 100%, top 99.53% and 99.38% (run 009; the bench is unchanged) | `signoff` coverage, run 010 |
 | Port budgets and edges | as specified | in the SDC; pin sides pass | `signoff` sdc, `scripts/check_floorplan.py` |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | as specified | `signoff` routing, `scripts/check_floorplan.py` |
-| Partition utilization | 56% | 53.5% | `scripts/check_floorplan.py` on the final layout |
-| Channels between partitions | at most 12 um | 6.21 um (7.56 um staging column to `u_part0`) | `scripts/check_floorplan.py` |
-| SLVT share | at most 35% of cells | partition 14.8%, top 7.2% | `scripts/slvt_share.py` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition VDD 0.94%, VSS 0.48%; top VDD 1.81%, VSS 1.90%; sums VDD 2.76%, VSS 2.38% | `signoff` ir, `scripts/ir_budget.py` |
-| Cells | at most 82,000 per partition and 33,000 at the top, synthesized | partition 40,702 synthesized, 55,894 finished; top 16,265 synthesized, 44,704 finished | `signoff` size, `scripts/cell_classes.py` |
-| Die area | at most 24,865 um2 (partition), 135,560 um2 (top) | 24,865 um2 and 135,558 um2 | `signoff` goals |
+| Partition utilization | 56% (55.0 to 57.0) | 55.8% | `scripts/check_floorplan.py` on the final layout |
+| Channels between partitions | at most 12 um | 6.102 um (7.358 um staging column to `u_part0`) | `scripts/check_floorplan.py` |
+| SLVT share | at most 35% of cells | partition 13.3%, top 11.5% | `scripts/slvt_share.py`, run 010 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition VDD 0.72%, VSS 0.50%; top VDD 2.30%, VSS 2.28%, over the 2% share (open) | `signoff` ir |
+| Cells | at most 82,000 per partition and 33,000 at the top, synthesized | partition 40,702 synthesized, 54,439 finished; top 16,265 synthesized, 38,921 finished | `signoff` size, `scripts/cell_classes.py` |
+| Die area | goals of 1.1: at most 23,926 um2 (partition) and 130,127 um2 (top) | 23,926 um2 and 130,126 um2 | `signoff` goals |
+| Power at TT | each level's own below 1.0's (69.69 mW, 56.70 mW) | partition 69.34 mW; top's own 54.88 mW (strip 332.23 mW) | `signoff` power, goals |
+| Hold buffers at the top | at most 3,817 | 1,082 | `make repair-cells` |
 | SRAMs | 19 | 19 (4 in each partition, 3 at the top) | netlists |
-| Scan | 16 chains through every level | 16 chains of 4,457 to 4,462 flops, each shifts its pattern | `scripts/scan_shift.py` on the final netlists |
+| Scan | 16 chains through every level | 16 chains, each shifts at least 66,969 random bits after a flush | `scripts/scan_shift.py` on the final netlists, run 010 |
 
 ## Status
 
-- **Closed at both levels (run 008, with the release bars):** setup and hold in both modes at SS
-  and FF with extracted parasitics, clock trees and port skew, electrical
-  limits, constraints and exceptions, equivalence of the final netlists
-  with the synthesized ones and with the RTL, clock-domain and reset
-  crossings, placement, the power grid and static IR drop within each
-  level's share, routing, DRC on the sampled windows, LVS, the bench (12
-  runs, 128 cycles a block, 4 cycles on the host bus), coverage (99.5% of
-  lines at the top, 100% in the partition), mutants (27 of 30 at each
-  level), gate-level simulation, faults, goals and the levels check.
-- **Bench after the release (run 009, layouts of 1.0):** `signoff run
-  --only bench,coverage,mutants,gatesim` passes at both levels on the bench
-  of commit 20cf741, with the same 12 runs and figures; mutants 28 of 30 at
-  the top, 27 of 30 in the partition through the top's bench and 28 of 30
-  with the partition bench. A full `signoff run` of both levels on the
-  1.0 layouts with this bench gave `SIGNOFF PASS lpi_part` (29 checks) and
-  `SIGNOFF PASS socorro_lpi` (31 checks), with the record check passing
-  against `runs/signoff.csv`. The survivor probe (`make survivor-probe`)
-  passes, and CI passes in a clean clone in 26 min 54 s.
-- **Closed by the project's own checks:** broadcast depth (7 cycles), SLVT
-  share, the sum of both levels' IR drop, flat timing across both levels in
-  both modes at SS and FF (run 008) and at TT (run 009), scan shift through
-  every chain, the floorplan and scan targets, the hand-off views' load
-  checks and the bus plan against the specification's table.
-- **Open:** nothing in `signoff/pending`. Listed weaknesses of the bench:
-  three mutants that act only from a power-up value, and one in the
-  partition's mirror that only the partition bench catches, which a
-  release run does not count (run 009).
+- **Closed, run 010 (layouts of commit b7b73ef):** the partition's whole
+  sign-off with `--record` (`SIGNOFF PASS lpi_part`, 28 checks), the top's
+  whole sign-off, stopped before its last checks, passing every check that ran but IR drop and its goals; partition utilization 55.8% in the narrowed window of 55.0 to
+  57.0%; the top's hold buffers 1,082 (at most 3,817); the partition's insertion below 1.0's at SS, TT and FF by sign-off, and the top's own below 1.0's at SS and FF by the flow's extraction; the partition's power 69.34 mW and
+  the top's own 54.88 mW, each below 1.0's; broadcast depth 7 cycles;
+  SLVT 13.3% and 11.5%; scan shift through all 16 chains; the floorplan
+  checks of both levels; flat timing across both levels in both modes at SS, TT and FF (worst setup 0 ps at the lockup latches, worst hold +0.77 ps in func at FF, host bus +60.75 ps setup at SS).
+- **CI:** `.ci/run` passed in a clean clone of commit b254937 with an empty
+  HOME in 24 min 21 s, on a machine busy with a sign-off run; its routed
+  layouts of both levels equalled the working build's byte for byte. The
+  later commits change the partition's clock tree setting, the sign-off
+  goals, documents and records.
+- **Open:** the release procedure of 1.1 from a clean checkout; the
+  IR sum and the bus plan regenerated from the 1.1 layouts and matched
+  against the specification's table (the project's checks `make check-ir`,
+  `make bus-plan` and `make bus-compare`), the top's IR drop (VDD 2.30%, VSS 2.28% against 2%, near the north edge of the top region) and its power goals, which were set from an earlier attempt (both in `signoff/pending`), and the top's mutants and record, which its stopped run did not reach. The partition's hold
+  slack is +3.12 ps, against +8.23 ps in 1.0. The top's slew buffers rose
+  from 3,229 to 4,189, not looked into. Listed weaknesses of the bench stay
+  as run 009 left them: three mutants that act only from a power-up value,
+  and one in the partition's mirror that only the partition bench catches,
+  which a release run does not count.
 - **RTL freeze:** the RTL is frozen at commit 9658a5f (specification,
-  section 20) with LAG_DEPTH 5, the top of the architects' range.
-- **Bus plan:** [doc/bus_plan.rst](doc/bus_plan.rst), generated from the
-  layouts of run 008 by `make signoff`.
+  section 20) with LAG_DEPTH 5; release 1.1 changed no RTL.
 
 The records of every run that decided something, failed ones too, are in
 [runs/](runs/runs.rst); the recorded sign-off figures are in
@@ -156,6 +146,10 @@ The records of every run that decided something, failed ones too, are in
 | `make model` | Murphi models of the replay rules and the slot life cycle (outside CI, about 3 minutes) |
 | `make survivor-probe` | every bench run with counters for the states that the surviving mutants need (outside CI, under a minute) |
 | `make flat-timing` | flat timing of the top with its partitions, both modes at SS, TT and FF, after `make signoff` (about 25 minutes) |
+| `make clock-report` | each level's clock tree by level and cell, insertion at SS and FF, port registers' offset from the mean and the hold budget of each port group |
+| `make repair-cells` | hold cells of each level by port group and other repair cells by their root driver |
+| `make port-buffers` | the top's port buffers by port group and place |
+| `make power-groups` | power of both levels by group from sign-off, against release 1.0's |
 | `make layout` | both levels to GDS |
 | `make views` | hand-off views of both levels in `build/handoff`, each checked to load |
 | `make signoff` | both levels from a clean build to GDS, `signoff run` on each, the project's own checks, and the bus plan from the signed-off layouts |
