@@ -224,6 +224,15 @@ set route_top           M7
 # regain once routed, so the gate allows for that.
 set route_setup_gate    -60.0
 
+# The repair at global route buffers the host bus into u_part0 where it
+# crosses the descriptor SRAM and the staging column, and the only rows on
+# the way stand in the 5.2 um channel between them. In run 010 it stacked
+# some 230 SLVT buffers of the bus in 15 um2 at the channel's north end,
+# where the supply dropped 16 mV (2.30%, over the top's share of 2%) while
+# no other spot of the strip passed 9 mV. Each buffer that this repair adds
+# keeps this many sites free on either side when it is placed (run 011).
+set slew_buffer_padding 3
+
 # ---------------------------------------------------------------- finish
 # Plain fillers only: decaps added after routing can break spacing to wires.
 # Each threshold flavour needs its own, for its implant layer.

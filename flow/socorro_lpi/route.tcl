@@ -37,8 +37,23 @@ report_stage route_global
 # for delay on every partition output that the routed design does not need.
 # Setup alone is repaired here, and hold on the extracted wires.
 global_route -start_incremental
+set before_repair [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before_repair [$inst getName] 1
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# The buffers this repair added are spread, so that those of one bus do not
+# stand side by side in a narrow channel (slew_buffer_padding). The padding
+# holds for the rest of this stage.
+set added_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before_repair [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend added_buffers [$inst getName]
+  }
+}
+puts "route: [llength $added_buffers] buffers added at global route, padded by $slew_buffer_padding sites"
+set_placement_padding -instances [get_cells $added_buffers] -left $slew_buffer_padding -right $slew_buffer_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repaired.rpt
 global_connect
