@@ -97,7 +97,7 @@ signoff-socorro_lpi:
 # The bus plan is generated from the layouts just signed off, under the run
 # number of their record in runs/ and the commit checked out, and is then
 # held to the specification's table.
-SIGNOFF_RUN ?= 008
+SIGNOFF_RUN ?= 012
 
 # Release 1.0: after make signoff, the release bars on each level. A release
 # run compares its figures with runs/signoff.csv and cannot record them. Each
