@@ -40,6 +40,7 @@ NAMED_RULES = [
     (REPAIR, "split (split*)",                      re.compile(r"^split\d+$")),
     (REPAIR, "slew buffer (load_slew*)",            re.compile(r"^load_slew\d+$")),
     (REPAIR, "wire length buffer (max_length*)",    re.compile(r"^max_length\d+$")),
+    (REPAIR, "routed wire buffer (wire*)",          re.compile(r"^wire\d+$")),
     (REPAIR, "remapped logic (remap*)",             re.compile(r"^remap\d+$")),
     (REPAIR, "clone (clone*)",                      re.compile(r"^clone\d+$")),
 ]

@@ -119,7 +119,7 @@ build/checks/cell_classes_case.txt: scripts/cell_classes.py $(wildcard tests/cas
 	@mkdir -p $(@D)
 	! $(PYTHON) scripts/cell_classes.py --def tests/cases/cell_classes_unknown_prefix.def \
 	  --netlist tests/cases/cell_classes_unknown_prefix_synth.v > $@.new
-	grep -q "^unclassified: .*: wire4 (BUFx2_ASAP7_75t_R): unknown name prefix" $@.new
+	grep -q "^unclassified: .*: spare4 (BUFx2_ASAP7_75t_R): unknown name prefix" $@.new
 	grep -q "^FAIL cell_classes: cell_case: 1 unclassified cells" $@.new
 	@mv $@.new $@
 

@@ -12,11 +12,11 @@ import sys
 import verilog_netlist
 
 HOLD = re.compile(r"^hold\d+$")
-REPAIR = re.compile(r"^(rebuffer|load_slew|split|max_length|clone|remap)\d+$")
-REPAIR_TYPES = ["rebuffer", "load_slew", "split", "max_length", "clone", "remap"]
+REPAIR = re.compile(r"^(rebuffer|load_slew|wire|split|max_length|clone|remap)\d+$")
+REPAIR_TYPES = ["rebuffer", "load_slew", "wire", "split", "max_length", "clone", "remap"]
 
 # Cells that the flow adds on a net and that the walks look through
-THROUGH = re.compile(r"^(hold|input|output|rebuffer|load_slew|split|max_length|clone)\d+$")
+THROUGH = re.compile(r"^(hold|input|output|rebuffer|load_slew|wire|split|max_length|clone)\d+$")
 BUFFER = re.compile(r"^(BUF|HB|INV)\w*_ASAP7_75t_")
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}

@@ -18,6 +18,6 @@ COMPONENTS 10 ;
     - output2 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 5400 0 ) N ;
     - hold3 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 6480 0 ) N ;
     - clkbuf_0_clk BUFx4_ASAP7_75t_R + SOURCE TIMING + PLACED ( 7560 0 ) N ;
-    - wire4 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 8640 0 ) N ;
+    - spare4 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 8640 0 ) N ;
 END COMPONENTS
 END DESIGN
