@@ -17,16 +17,17 @@ lpi_part,wire_length_um,594152
 socorro_lpi,bench_block_cycles,128
 socorro_lpi,bench_passthrough_cycles,4
 socorro_lpi,bench_replay_block_cycles,128
-socorro_lpi,cell_area_um2,5239.75
-socorro_lpi,core_area_um2,133594
-socorro_lpi,die_area_um2,135558
+socorro_lpi,cell_area_um2,4778.9
+socorro_lpi,core_area_um2,128051
+socorro_lpi,die_area_um2,130126
 socorro_lpi,excepted_endpoints,40
 socorro_lpi,exceptions,8
-socorro_lpi,hold_slack_ns,0.004889
+socorro_lpi,hold_slack_ns,0.00064
 socorro_lpi,max_delays_ns,5.66667
+socorro_lpi,own_logic_power_mw,25.2371
 socorro_lpi,period_ns,0.666667
-socorro_lpi,power_mw,335.471
+socorro_lpi,power_mw,332.231
 socorro_lpi,setup_slack_ns,0
 socorro_lpi,synth_cells,16265
 socorro_lpi,timed_endpoints,53069
-socorro_lpi,wire_length_um,558177
+socorro_lpi,wire_length_um,559120
