@@ -21,7 +21,7 @@ its registers. Cycles count the registers that a bit passes at both levels, and 
 bus the edges from the staging SRAM read to the cores of ``u_part3``, as the broadcast depth check
 counts them.
 
-The figures come from the layouts of run 008, built from commit 22e3149, as their sign-off runs
+The figures come from the layouts of run 012, built from commit 99c803b, as their sign-off runs
 exported them: the final netlist, the DEF and the SS and FF parasitics of each level. Slack is the
 worst of all func-mode paths through the bus pins of the partition instances, from flat sessions of
 both levels with those parasitics and propagated clocks, setup at the slow corner (SS cells) and
@@ -47,102 +47,102 @@ The long buses are listed below, with slack in ps.
      - 528
      - none at the top, ``u_pass.out_*`` (528) in each partition
      - M4 at the top, M4 in the partition
-     - M6 38%, M4 30%, M2 13%, M5 10%, M3 7%, M7 2%
-     - M6 48%, M4 43%, M2 6%, M3 1%, M5 1%
+     - M6 38%, M4 30%, M5 12%, M2 12%, M3 6%, M7 3%
+     - M6 49%, M4 41%, M2 8%, M3 1%, M5 1%
      - ``u_part0``, ``u_part1``, ``u_part2``, ``u_part3``
      - 4
-     - 35.85
-     - 4.84
+     - 58.33
+     - 0.56
    * - broadcast bus
      - 208
      - ``u_bcast_root.bc_*_q`` (208) at the top, ``u_station.out_*`` (208) in each partition
      - none at the top, M6 in the partition
-     - M6 72%, M4 9%, M3 7%, M5 5%, M2 5%, M7 3%
-     - M6 55%, M5 19%, M4 13%, M3 9%, M2 4%
+     - M6 43%, M5 42%, M3 5%, M4 5%, M2 4%, M7 2%
+     - M6 52%, M5 21%, M4 14%, M3 10%, M2 4%
      - ``u_part0``, ``u_part1``, ``u_part2``
      - 7
-     - 179.33
-     - 46.71
+     - 102.96
+     - 30.50
    * - core ports of ``u_part0``
      - 2320
      - none at the top, ``g_port[*].u_port.core_*`` (2304), ``g_port[*].u_port.credit_pulse`` (16) in each partition
      - M3, M5 at the top, M3, M5 in the partition
-     - M3 48%, M5 40%, M7 5%, M2 4%, M4 4%, M6 <1%
-     - M5 45%, M3 35%, M4 10%, M2 9%, M6 2%
+     - M3 49%, M5 38%, M7 5%, M2 4%, M4 3%, M6 <1%
+     - M5 49%, M3 31%, M4 9%, M2 8%, M6 3%
      - none
      - 1
-     - 87.43
-     - 13.84
+     - 77.32
+     - 6.95
    * - core ports of ``u_part1``
      - 2320
      - none at the top, ``g_port[*].u_port.core_*`` (2304), ``g_port[*].u_port.credit_pulse`` (16) in each partition
      - M3, M5 at the top, M3, M5 in the partition
-     - M3 48%, M5 41%, M2 4%, M4 4%, M7 3%, M6 <1%
-     - M5 45%, M3 35%, M4 10%, M2 9%, M6 2%
+     - M3 50%, M5 40%, M2 4%, M4 3%, M7 3%, M6 <1%
+     - M5 49%, M3 31%, M4 9%, M2 8%, M6 3%
      - none
      - 1
-     - 110.04
-     - 25.56
+     - 90.26
+     - 14.71
    * - core ports of ``u_part2``
      - 2320
      - none at the top, ``g_port[*].u_port.core_*`` (2304), ``g_port[*].u_port.credit_pulse`` (16) in each partition
      - M3, M5 at the top, M3, M5 in the partition
-     - M3 49%, M5 38%, M7 6%, M2 4%, M4 4%, M6 <1%
-     - M5 45%, M3 35%, M4 10%, M2 9%, M6 2%
+     - M3 50%, M5 38%, M7 5%, M2 4%, M4 3%, M6 <1%
+     - M5 49%, M3 31%, M4 9%, M2 8%, M6 3%
      - none
      - 1
-     - 116.87
-     - 31.01
+     - 95.55
+     - 16.02
    * - core ports of ``u_part3``
      - 2320
      - none at the top, ``g_port[*].u_port.core_*`` (2304), ``g_port[*].u_port.credit_pulse`` (16) in each partition
      - M3, M5 at the top, M3, M5 in the partition
-     - M3 45%, M5 34%, M2 10%, M4 8%, M7 3%, M6 <1%
-     - M5 45%, M3 35%, M4 10%, M2 9%, M6 2%
+     - M3 49%, M5 41%, M2 4%, M4 3%, M7 3%, M6 <1%
+     - M5 49%, M3 31%, M4 9%, M2 8%, M6 3%
      - none
      - 1
-     - 103.83
-     - 32.12
+     - 115.69
+     - 14.58
    * - south band of ``u_part0``
      - 89
      - ``u_registers.*_stage_q`` (176), ``u_reset_tree.part_stage_*`` (2) at the top, ``reset`` (1), ``u_regs.enable`` (16), ``u_regs.stat_*`` (72) in each partition
      - none at the top, M3, M5 in the partition
-     - M2 32%, M4 30%, M6 21%, M3 9%, M5 7%, M7 1%
-     - M5 66%, M3 25%, M4 5%, M2 3%, M6 1%
+     - M2 29%, M4 29%, M6 20%, M3 10%, M5 9%, M7 4%
+     - M5 62%, M3 28%, M4 6%, M2 3%, M6 1%
      - none
      - 3
-     - 244.07
-     - 33.69
+     - 291.34
+     - 22.68
    * - south band of ``u_part1``
      - 89
      - ``u_registers.*_stage_q`` (176), ``u_reset_tree.part_stage_*`` (2) at the top, ``reset`` (1), ``u_regs.enable`` (16), ``u_regs.stat_*`` (72) in each partition
      - none at the top, M3, M5 in the partition
-     - M2 37%, M4 34%, M6 21%, M3 5%, M5 2%, M7 <1%
-     - M5 66%, M3 25%, M4 5%, M2 3%, M6 1%
+     - M2 36%, M4 34%, M6 21%, M3 5%, M5 3%, M7 <1%
+     - M5 62%, M3 28%, M4 6%, M2 3%, M6 1%
      - none
      - 3
-     - 141.87
-     - 29.42
+     - 172.85
+     - 19.48
    * - south band of ``u_part2``
      - 89
      - ``u_registers.*_stage_q`` (176), ``u_reset_tree.part_stage_*`` (2) at the top, ``reset`` (1), ``u_regs.enable`` (16), ``u_regs.stat_*`` (72) in each partition
      - none at the top, M3, M5 in the partition
-     - M2 37%, M4 35%, M6 22%, M3 4%, M5 2%, M7 <1%
-     - M5 66%, M3 25%, M4 5%, M2 3%, M6 1%
+     - M2 38%, M4 33%, M6 23%, M3 3%, M5 2%, M7 <1%
+     - M5 62%, M3 28%, M4 6%, M2 3%, M6 1%
      - none
      - 3
-     - 116.26
-     - 37.13
+     - 140.20
+     - 27.74
    * - south band of ``u_part3``
      - 89
      - ``u_registers.*_stage_q`` (176), ``u_reset_tree.part_stage_*`` (2) at the top, ``reset`` (1), ``u_regs.enable`` (16), ``u_regs.stat_*`` (72) in each partition
      - none at the top, M3, M5 in the partition
-     - M2 37%, M4 35%, M6 20%, M5 4%, M3 3%, M7 1%
-     - M5 66%, M3 25%, M4 5%, M2 3%, M6 1%
+     - M4 39%, M2 34%, M6 20%, M3 3%, M5 3%, M7 1%
+     - M5 62%, M3 28%, M4 6%, M2 3%, M6 1%
      - none
      - 3
-     - 82.71
-     - 34.27
+     - 84.03
+     - 21.14
 
 2. Not measured
 ===============

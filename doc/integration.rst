@@ -163,28 +163,44 @@ clock pin slew, worst, TT (limit 60)                   33.3 ps                 0
 partition's own insertion delay, SS, TT, FF            223.8, 170.7, 143.0 ps  007
 =====================================================  ======================  =======
 
+Sign-off's figures of release 1.1, from the whole runs that passed on its
+layouts (the top in run 011, the partition in run 010), against the same
+items of 1.0:
+
+=====================================================  ======================  ======================
+Item, sign-off                                         1.0 (run 007)           1.1 (runs 010, 011)
+=====================================================  ======================  ======================
+``clk`` pin, x on the south edge, layer M5             408.156 um              403.020 um
+insertion delay, pin to mean arrival, SS               426.4 ps                414.6 ps
+insertion delay, pin to mean arrival, TT               335.9 ps                325.9 ps
+insertion delay, pin to mean arrival, FF               288.4 ps                279.4 ps
+port registers from the mean, worst                    27.1 ps                 23.1 ps
+clock skew                                             65.1 ps                 72.4 ps
+clock pin slew, worst, TT (limit 60)                   33.3 ps                 36.3 ps
+partition's own insertion delay, SS, TT, FF            223.8, 170.7, 143.0 ps  204.1, 157.0, 132.8 ps
+=====================================================  ======================  ======================
+
 The figures of release 1.1 below come from the clock report
-(``scripts/clock_report.py``) on the flow's own extraction of the run-010
-layouts, beside 1.0's on the same extraction. Sign-off's figures of 1.1 are
-given in the record of run 010. The flow's extraction reads the insertion 17
+(``scripts/clock_report.py``) on the flow's own extraction of the layouts
+of runs 010 and 011, beside 1.0's on the same extraction. The flow's extraction reads the insertion 17
 to 19 ps below sign-off's at the strip and 5 to 7 ps below it in the
 partition (1.0, SS and FF). The report reads SS and FF only, and the port
 registers are the top's own, by late arrival after the mean late arrival.
 The pin's x is read from each layout.
 
 =====================================================  ======================  ======================
-Item, flow extraction                                  1.0 (run 009 layouts)   1.1 (run 010)
+Item, flow extraction                                  1.0 (run 009 layouts)   1.1 (run 011)
 =====================================================  ======================  ======================
 ``clk`` pin, x on the south edge, layer M5             408.156 um              403.020 um
-insertion delay, pin to mean arrival, SS               409.7 ps                397.0 ps
-insertion delay, pin to mean arrival, FF               269.2 ps                259.8 ps
-port registers after the mean, worst, SS               25.4 ps                 11.3 ps
-port registers after the mean, worst, FF               27.6 ps                 8.8 ps
+insertion delay, pin to mean arrival, SS               409.7 ps                398.4 ps
+insertion delay, pin to mean arrival, FF               269.2 ps                261.0 ps
+port registers after the mean, worst, SS               25.4 ps                 11.0 ps
+port registers after the mean, worst, FF               27.6 ps                 8.5 ps
 partition's own insertion delay, SS, FF                218.7, 135.8 ps         201.4, 127.7 ps
 =====================================================  ======================  ======================
 
-In 1.1 the strip's insertion delay is 12.7 ps shorter at SS and 9.4 ps
-shorter at FF than in 1.0, and the partition's own is 17.3 and 8.1 ps
+In 1.1 the strip's insertion delay is 11.3 ps shorter at SS and 8.2 ps
+shorter at FF than in 1.0 by this extraction (11.8 and 9.0 ps by sign-off), and the partition's own is 17.3 and 8.1 ps
 shorter. The partition's own delay is part of the strip's. The trees of both
 levels are built of SLVT buffers, so that the balance between them found at
 the slow corner holds at the fast one too. In 1.1 the clock gates of both

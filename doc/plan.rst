@@ -1290,13 +1290,21 @@ partitions from the bumps through M9, M8 and M7. The cells' power comes from
 the activity of the sustained workload run, about 70 mW per partition and
 54 mW at the top (run 006), so each rail carries about 0.48 A.
 
+The top's worst drop stands at the north end of the 5.2 um channel between
+the descriptor SRAM and the staging column, where the repair at global route
+puts the buffers of the host bus into ``u_part0`` on their way over the
+SRAMs. The routing stage keeps three sites free on either side of each
+buffer that this repair adds, and the drop there is 11.1 mV on VDD and
+12.1 mV on VSS (run 011; 16.1 and 16.0 mV without the spacing, run 010).
+
 17.1 Bumps
 ----------
 
 The strip is fed from a staggered bump array. Each rail's bumps stand on a
 50 um square grid, VDD from (33.074, 19.644) um and VSS from (8.074, 44.644)
 um, so the two rails' grids are 25 um apart in x and y. Pads are 16 um wide.
-The strip holds 56 VDD and 45 VSS bumps, about 9 and 11 mA each. Sign-off
+The 1.1 strip holds 56 VDD and 42 VSS bumps (1.0: 56 and 45), about 9 and
+11 mA each. Sign-off
 feeds each rail at three points along every M9 strap under each of its pads
 (``signoff/socorro_lpi_bumps.toml``, written by ``make bump-sources``).
 
@@ -1449,5 +1457,5 @@ The RTL is frozen at commit 9658a5f, the last change to ``rtl/``. A later
 change needs a reason from a report, a review finding or a failing test.
 
 The sizes and outlines of section 15 are those of the frozen netlists and of
-the release 1.1 layouts of run 010, with release 1.0's where a sentence
-compares them.
+the release 1.1 layouts of runs 010 (partition) and 011 (top), with
+release 1.0's where a sentence compares them.

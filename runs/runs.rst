@@ -33,10 +33,19 @@ Run   Level         Stage        WNS        TNS       Hold      Overflow  DRC   
 010   socorro_lpi   sign-off     n/a        n/a       -16.4     0         0      n/a          stopped; hold at a lockup latch
 010   lpi_part      sign-off     +0         0         +3.12     0         0      55.8%        SIGNOFF PASS, --record
 010   socorro_lpi   sign-off     +0         0         n/a       0         0      38.3% (top)  FAIL ir 2.30%, goals; stopped
+011   socorro_lpi   route        +0         0         +3.13     16        0      n/a          wider channel: IR 1.83%, no
+011   socorro_lpi   route        +0         0         +3.10     6         0      38.3% (top)  buffers spread: IR 1.57%
+011   socorro_lpi   sign-off     +0         0         +0.64     6         0      38.3% (top)  SIGNOFF PASS, --record; IR 1.73%
+012   lpi_part      release      +0         0         +3.12     n/a       0      55.8%        SIGNOFF PASS, release bars
+012   socorro_lpi   release      +0         0         +0.64     6         0      38.3% (top)  SIGNOFF PASS, release bars
 ====  ============  ===========  =========  ========  ========  ========  =====  ===========  ================================
 
 Run 010 lays out release 1.1; its record is ``010_release_1_1.rst``, and
 the rows above are the attempts that decided something, with their
-figures. Run 009 made no layout. It changed only the bench and the project's own
+figures. Run 011 closes the top's IR drop on the 1.1 layouts and
+signs the top off (``011_top_ir.rst``); run 012 is the release procedure of
+1.1 from a clean checkout (``012_release.rst``). The overflow of the run-011
+rows is what incremental global routing left after the repair, in tracks;
+detailed routing then ended without violations. Run 009 made no layout. It changed only the bench and the project's own
 checks, and both levels gave SIGNOFF PASS again on the layouts of run 008
 with the new bench. Its record is ``009_bench.rst``.
