@@ -47,3 +47,12 @@ equiv-$(1): build/checks/equiv_case.txt
 endef
 
 $(foreach level,lpi_part socorro_lpi,$(eval $(call equiv_rules,$(level))))
+
+# ---------------------------------------------------------------- ECO
+# The partition after the credit ECO against the patched RTL, and its
+# synthesized netlist against the same RTL.
+.PHONY: equiv-lpi_part_eco
+equiv-lpi_part_eco: build/checks/equiv_case.txt build/lpi_part_eco/final.def build/lpi_part_eco/synth.v
+	$(EQUIV_PREPARE) lpi_part --rtl $(lpi_part_eco_rtl) --build build/lpi_part_eco --hints build/lpi_part_eco/stages \
+	  --def build/lpi_part_eco/final.def --out build/checks/lpi_part_eco_equiv \
+	  --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) --command '$(EQUIV_COMMAND)' $(equiv_lpi_part_options)
