@@ -6,12 +6,18 @@ HANDOFF        := build/handoff
 handoff_levels := lpi_part socorro_lpi
 view_corners   := ss tt ff
 
+# ---------------------------------------------------------------- release
+# Release 1.2 hands off the layouts of the credit ECO: the partition's ECO
+# database and the top's, which is release 1.1's with the ECO partition in it.
+HANDOFF_PART_BUILD := build/lpi_part_eco
+HANDOFF_TOP_BUILD  := build/socorro_lpi_eco
+
 # ---------------------------------------------------------------- partition parasitics
 # Each timing view's session extracts the partition and writes the corner's
 # SPEF just ahead of the view, so the SPEF is older than its view.
-partition_spefs := $(foreach corner,$(view_corners),build/lpi_part/views/lpi_part_$(corner).spef)
+partition_spefs := $(foreach corner,$(view_corners),$(HANDOFF_PART_BUILD)/views/lpi_part_$(corner).spef)
 
-$(partition_spefs): build/lpi_part/views/lpi_part_%.spef: build/lpi_part/views/lpi_part_%.lib
+$(partition_spefs): $(HANDOFF_PART_BUILD)/views/lpi_part_%.spef: $(HANDOFF_PART_BUILD)/views/lpi_part_%.lib
 	@test -f $@ || { echo "views: $@ is missing; remove $< and make it again"; exit 1; }
 	@touch $@
 
@@ -20,40 +26,46 @@ $(partition_spefs): build/lpi_part/views/lpi_part_%.spef: build/lpi_part/views/l
 # and a timing view of each corner as the partition does, each in a session
 # of its own. A timing view sees the partitions through their view of the
 # same corner.
-top_view_inputs := build/socorro_lpi/final.odb build/lpi_part/views/lpi_part.lef flow/socorro_lpi/block_views.tcl \
-  flow/socorro_lpi/config.tcl flow/common/read.tcl flow/common/rc.tcl flow/common/report.tcl $(top_sdc)
+top_view_inputs := $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_PART_BUILD)/views/lpi_part.lef \
+  flow/socorro_lpi/block_views.tcl flow/socorro_lpi/config.tcl flow/common/read.tcl flow/common/rc.tcl \
+  flow/common/report.tcl $(top_sdc)
+top_views_dir   := $(HANDOFF_TOP_BUILD)/views
 
 define top_view_rules
-build/socorro_lpi/views/$(1).sum: $(top_view_inputs) $(3)
-build/socorro_lpi/views/$(1).sum: command = $(PNR) $(2)
+$(top_views_dir)/$(1).sum: $(top_view_inputs) $(3)
+$(top_views_dir)/$(1).sum: command = $(PNR) $(2)
 
-build/socorro_lpi/views/$(1) $(4) &: build/socorro_lpi/views/$(1).sum
-	@rm -f build/socorro_lpi/views/$(1) $(4)
+$(top_views_dir)/$(1) $(4) &: $(top_views_dir)/$(1).sum
+	@rm -f $(top_views_dir)/$(1) $(4)
 	@start=$$$$(date +%s); \
-	BUILD_DIR=build/socorro_lpi VIEW=$(2) $(PNR) flow/socorro_lpi/block_views.tcl > build/socorro_lpi/views/$(1).log 2>&1 \
-	  || { rm -f build/socorro_lpi/views/$(1) $(4); tail -n 30 build/socorro_lpi/views/$(1).log; exit 1; }; \
-	echo "view $(2): wall_s $$$$(( $$$$(date +%s) - start ))" | tee -a build/socorro_lpi/views/$(1).log
+	BUILD_DIR=$(HANDOFF_TOP_BUILD) PARTITION_VIEWS=$(HANDOFF_PART_BUILD)/views VIEW=$(2) \
+	  $(PNR) flow/socorro_lpi/block_views.tcl > $(top_views_dir)/$(1).log 2>&1 \
+	  || { rm -f $(top_views_dir)/$(1) $(4); tail -n 30 $(top_views_dir)/$(1).log; exit 1; }; \
+	echo "view $(2): wall_s $$$$(( $$$$(date +%s) - start ))" | tee -a $(top_views_dir)/$(1).log
 endef
 
 $(eval $(call top_view_rules,socorro_lpi.lef,lef))
 $(foreach corner,$(view_corners),$(eval $(call top_view_rules,socorro_lpi_$(corner).lib,$(corner),\
-  build/lpi_part/views/lpi_part_$(corner).lib,build/socorro_lpi/views/socorro_lpi_$(corner).spef)))
+  $(HANDOFF_PART_BUILD)/views/lpi_part_$(corner).lib,$(top_views_dir)/socorro_lpi_$(corner).spef)))
 
 # ---------------------------------------------------------------- hand-off
 # Files are named by level. Each mode's SDC sources lpi_common.sdc from its
 # own folder, so that file goes beside them.
 handoff_copy = @mkdir -p $(@D) && cp $< $@
 
+handoff_build_lpi_part    := $(HANDOFF_PART_BUILD)
+handoff_build_socorro_lpi := $(HANDOFF_TOP_BUILD)
+
 define handoff_rules
-$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(handoff_build_$(1))/final.gds
 	$$(handoff_copy)
-$(HANDOFF)/$(1)/$(1).v: build/$(1)/final.v
+$(HANDOFF)/$(1)/$(1).v: $(handoff_build_$(1))/final.v
 	$$(handoff_copy)
-$(HANDOFF)/$(1)/$(1).lef: build/$(1)/views/$(1).lef
+$(HANDOFF)/$(1)/$(1).lef: $(handoff_build_$(1))/views/$(1).lef
 	$$(handoff_copy)
-$(HANDOFF)/$(1)/$(1)_%.lib: build/$(1)/views/$(1)_%.lib
+$(HANDOFF)/$(1)/$(1)_%.lib: $(handoff_build_$(1))/views/$(1)_%.lib
 	$$(handoff_copy)
-$(HANDOFF)/$(1)/$(1)_%.spef: build/$(1)/views/$(1)_%.spef
+$(HANDOFF)/$(1)/$(1)_%.spef: $(handoff_build_$(1))/views/$(1)_%.spef
 	$$(handoff_copy)
 $(HANDOFF)/$(1)/%.sdc: constraints/%.sdc
 	$$(handoff_copy)

@@ -5,14 +5,17 @@
 PYTHON ?= python3
 
 # ---------------------------------------------------------------- inputs
-FINAL_TOP_NETLIST  ?= build/signoff/socorro_lpi/layout/final.v
-FINAL_PART_NETLIST ?= build/signoff/lpi_part/layout/final.v
-TOP_PARASITICS     ?= build/signoff/socorro_lpi/parasitics
-PART_PARASITICS    ?= build/signoff/lpi_part/parasitics
-FINAL_TOP_DEF      ?= build/signoff/socorro_lpi/layout/final.def
-FINAL_PART_DEF     ?= build/signoff/lpi_part/layout/final.def
-TOP_REPORT         ?= build/signoff/socorro_lpi/report.json
-PART_REPORT        ?= build/signoff/lpi_part/report.json
+# Release 1.2's layouts, as the sign-off of the ECO configurations read them.
+SIGNOFF_TOP        ?= build/signoff/socorro_lpi-eco
+SIGNOFF_PART       ?= build/signoff/lpi_part-eco
+FINAL_TOP_NETLIST  ?= $(SIGNOFF_TOP)/layout/final.v
+FINAL_PART_NETLIST ?= $(SIGNOFF_PART)/layout/final.v
+TOP_PARASITICS     ?= $(SIGNOFF_TOP)/parasitics
+PART_PARASITICS    ?= $(SIGNOFF_PART)/parasitics
+FINAL_TOP_DEF      ?= $(SIGNOFF_TOP)/layout/final.def
+FINAL_PART_DEF     ?= $(SIGNOFF_PART)/layout/final.def
+TOP_REPORT         ?= $(SIGNOFF_TOP)/report.json
+PART_REPORT        ?= $(SIGNOFF_PART)/report.json
 TOP_SCAN_CHAINS    ?= build/socorro_lpi/scan_chains.txt
 PART_SCAN_CHAINS   ?= build/lpi_part/scan_chains.txt
 PART_SCAN_DEF      ?= build/lpi_part/scan.def
