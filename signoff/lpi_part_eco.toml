@@ -51,10 +51,11 @@ reason = "scan flip-flops, lockup latches and chains are added by the layout flo
 # The top's testbench reaches the partition only through the broadcast root,
 # which holds word 0 on the idle bus. This one drives the partition's pins
 # under the partition's own input rules, with noise on the idle bus.
+# Its credit run drives the exact credit cases on each of the 16 ports.
 [[extra_bench]]
 top      = "lpi_part_tb"
 files    = ["build/eco/src/tb/lpi_part_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
+plusargs = ["+seed=1", "+seed=2", "+test=credit"]
 
 # ---------------------------------------------------------- port budgets
 # The partition's own budgets, set in the specification from the floorplan.
