@@ -106,10 +106,10 @@ signoff:
 	$(MAKE) own-checks
 
 signoff-lpi_part_eco:
-	signoff run signoff/lpi_part_eco.toml -j 8
+	signoff run signoff/lpi_part_eco.toml -j 12
 
 signoff-socorro_lpi_eco:
-	signoff run signoff/socorro_lpi_eco.toml -j 8
+	signoff run signoff/socorro_lpi_eco.toml -j 12
 
 # Release 1.1's configurations judge its layouts before the ECO.
 signoff-lpi_part:
@@ -132,10 +132,10 @@ RELEASE_OUT ?= build/release
 release: release-lpi_part_eco release-socorro_lpi_eco
 
 release-lpi_part_eco:
-	signoff run signoff/lpi_part_eco.toml --release -j 4 --out $(RELEASE_OUT)/lpi_part_eco
+	signoff run signoff/lpi_part_eco.toml --release -j 12 --out $(RELEASE_OUT)/lpi_part_eco
 
 release-socorro_lpi_eco:
-	signoff run signoff/socorro_lpi_eco.toml --release -j 8 --out $(RELEASE_OUT)/socorro_lpi_eco
+	signoff run signoff/socorro_lpi_eco.toml --release -j 12 --out $(RELEASE_OUT)/socorro_lpi_eco
 
 # ---------------------------------------------------------------- extra DRC draws
 # Sign-off's drc check samples a fifth of the windows. On the release 1.2

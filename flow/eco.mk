@@ -148,7 +148,7 @@ eco-partition: build/checks/eco_start_lpi_part.txt build/checks/eco_start_case.t
   build/lpi_part_eco/swept.toml
 
 eco-layout: eco-partition build/checks/eco_start_socorro_lpi.txt \
-  build/lpi_part_eco/final.gds $(eco_top_copies) build/socorro_lpi_eco/final.gds
+  build/lpi_part_eco/final.gds $(eco_top_copies) build/socorro_lpi_eco/final.gds build/checks/eco_top_unchanged.txt
 eco-views: $(lpi_part_eco_views)
 
 # ---------------------------------------------------------------- frozen exceptions
@@ -187,3 +187,33 @@ build/lpi_part_eco/floorplan_check.txt: build/lpi_part_eco/final.def flow/lpi_pa
 	@mv $@.new $@
 
 check-floorplan: build/lpi_part_eco/floorplan_check.txt
+
+# ---------------------------------------------------------------- the top is unchanged
+# Sign-off's frozen check refuses a final layout that is byte for byte its
+# start, which is what the top's ECO is. This check stands in: the top's ECO
+# database, DEF and netlists are release 1.1's files. It must reject a DEF
+# that differs.
+eco_top_same := final.def final.v synth.v
+
+build/checks/eco_top_unchanged_case.txt: tests/cases/route_changes_start.def tests/cases/route_changes_clock_moved.def
+	@mkdir -p $(@D)
+	! cmp tests/cases/route_changes_start.def tests/cases/route_changes_clock_moved.def > $@.new 2>&1
+	grep -q "differ" $@.new
+	@mv $@.new $@
+
+build/checks/eco_top_unchanged.txt: build/checks/eco_top_unchanged_case.txt build/checks/eco_start_socorro_lpi.txt \
+  $(addprefix build/socorro_lpi/,$(eco_top_same)) $(addprefix build/socorro_lpi_eco/,$(eco_top_same))
+	@mkdir -p $(@D)
+	@rm -f $@.new
+	@for file in $(eco_top_same); do \
+	  cmp build/socorro_lpi/$$file build/socorro_lpi_eco/$$file >> $@.new 2>&1 \
+	    || { cat $@.new; echo "eco: build/socorro_lpi_eco/$$file differs from release 1.1's"; exit 1; }; \
+	  echo "eco: build/socorro_lpi_eco/$$file equals release 1.1's" >> $@.new; \
+	done
+	@mv $@.new $@
+	@cat $@
+
+# ---------------------------------------------------------------- ECO cells by kind
+.PHONY: eco-cells
+eco-cells: build/lpi_part_eco/final.v
+	python3 scripts/eco_cells.py build/lpi_part/final.v build/lpi_part_eco/final.v --table build/lpi_part_eco/eco_cells.txt

@@ -105,6 +105,9 @@ fails = "bench"
 # ----------------------------------------------------------------- frozen
 # The ECO starts from release 1.1's final layout of the top and changes
 # none of it: only the GDS, which holds the partitions' layouts, is new.
+# The check stops on a final DEF that is byte for byte its start, so it
+# stands open in signoff/pending, and make's eco_top_unchanged check holds
+# the top's files to release 1.1's.
 [frozen]
 start = "$start"
 keep  = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
@@ -113,7 +116,8 @@ keep  = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
 # The strip keeps release 1.1's outline and goals: power at TT within
 # 333.5 mW with the ECO partitions, and the top's own logic (its clock tree,
 # registers and combinational cells) within 25.8 mW, as its logic does not
-# change. The top's layout changes in nothing.
+# change. The top's layout changes in nothing, which make checks file by
+# file, since sign-off's frozen check gives no figures for it.
 [[goal]]
 figure = "die_area_um2"
 max    = 130127
@@ -126,15 +130,3 @@ max    = 333.5
 figure = "own_logic_power_mw"
 value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 max    = 25.8
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 0
