@@ -253,7 +253,84 @@ findings are listed below as rows 16 to 20, with the run that covers each.
        SS and FF) and ``make repair-cells`` (hold cells by port group), 1.0
        against 1.1 (run 010)
 
-4. Checked and found sound
+4. Review of release 1.2
+========================
+
+Section 21 of the specification (the exact credit error as an ECO of the
+partition) was reviewed before work in the same way, with the requirements,
+the specification and the released design's documents and RTL. The fixes
+below are part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 21
+     - A draft added a register in each port for the write of the cycle
+       before. It is not needed: in the cycle that handles a pulse seen in
+       cycle t, ``credit_count`` is C(t) - w(t) - w(t+1) and
+       ``core_wvalid`` is w(t+1), so their sum is 8 exactly when C = 8 and
+       w = 0. The 64 registers would have brought new clock sinks, longer
+       scan chains, new scan links and a clock-tree exception.
+     - medium
+     - The error is ``credit_pulse`` with ``credit_count + core_wvalid = 8``,
+       a pulse is counted only when it sets no error, and no register is
+       added.
+     - the credit cases of the patched bench (``eco/bench.patch``) on every
+       port of every partition, the patched bench failing on the 1.1 RTL,
+       and sign-off's frozen clock-tree check (run 013)
+   * - 22
+     - The draft hung the new register on the nearest clock leaf. Of a
+       port's about 885 registers, 715 sit behind the lag buffer's clock
+       gates, so a register on a gated leaf held a stale value while the port
+       was live, an extra pulse was counted and the count reached 9. Scan
+       shift passes, since ``scan_en`` opens the gates.
+     - high
+     - No register is added (row 21).
+     - equivalence of the ECO's netlist with the patched RTL's synthesis in
+       functional mode, and the frozen clock-tree check (run 013)
+   * - 23
+     - Copying the changed registers' whole fan-in cones copies ``load``,
+       which reaches back to the station copy, the replay lane mask and the
+       enables, as a second unbuffered net across 380 um of port tiles;
+       release 1.1 needed 760 and 440 rebuffers on those fan-outs.
+     - medium
+     - The patch reads the outputs of ``credit_pulse``, ``credit_count``
+       and ``core_wvalid``, the D pin of ``core_wvalid`` and a net of the
+       reset's buffer tree, and drives the D pins of ``credit_count``,
+       ``credit_level`` and the port's ``stat_credit_err`` register. Repair
+       is limited to the new cells and nets.
+     - cells added and nets rerouted in the frozen check's figures against
+       the ECO's goals, and setup, slew and capacitance at SS in the
+       partition's ECO sign-off (run 013)
+   * - 24
+     - The top was frozen yet given spare cells, which breaks its netlist and
+       placement keeps, and its design file still named the frozen port RTL,
+       so the levels check and the top's bench would see the old partition.
+       Spare cells with tied inputs and open outputs serve no function.
+     - high
+     - No spare cells. The top's ECO configuration has its own design file
+       naming the patched partition RTL and bench, and keeps its netlist,
+       placement, pins, pin order, outline and clock tree.
+     - the top's ECO sign-off: frozen, levels, bench and rtl (run 013)
+   * - 25
+     - Hold at FF has no margin to lose: +0.56 ps flat on the host bus into
+       ``u_part0``, +0.64 ps at the top and +3.12 ps in the partition. An
+       ECO route that moves neighbouring or clock wires by 1 ps at the pass
+       station breaks flat hold, and the top's netlist is frozen.
+     - medium
+     - The clock nets are held in the ECO route, flat timing gates the ECO,
+       and a top stage limited to hold-delay cells on failing ``pass_in_``
+       inputs is allowed if needed.
+     - ``make flat-timing`` on the ECO layouts in both modes at SS, TT and FF,
+       and each level's hold against 1.1's (run 013)
+
+5. Checked and found sound
 ==========================
 
 The reviews recomputed the following and found them sound: the four host-bus
@@ -274,6 +351,10 @@ horizontal tracks through the band with the host-bus pins in 34.8 um rows,
 no register added to the 7-cycle broadcast or the 4-cycle host bus, the port
 budgets summing within the cycle, the IR shares, the bump rows on a shorter
 strip and the clock pin inside the floorplan check's window.
+
+The review of release 1.2 worked through the exact rule and found it sound
+for a pulse and a write in one cycle, back-to-back pulses, replay and lag
+traffic, enable changes and the first cycle after reset.
 
 Two notes were kept. The staging column (168 um) nearly fills the strip's
 height. Sign-off's utilization figure counts the SRAMs and reads about 66%

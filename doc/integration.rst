@@ -22,6 +22,11 @@ in run 009, which run 008 had rebuilt byte for byte from a clean checkout.
 The scan, power and DRC figures of sections 5 to 8 are those of release 1.0
 (run 007).
 
+Release 1.2 changes only the credit error of the core ports (section 10.4),
+by an ECO of the partition's 1.1 layout. Its outline, pins, pin map, clock
+pin and the port budgets of its timing views are those of release 1.1, so the
+1.1 figures below hold for it.
+
 The outline of the strip is listed below, in um from its south-west corner.
 
 ====================================  ====================================  ====================================
@@ -450,6 +455,24 @@ register port's master raises ``reg_req`` and holds the request until
 specification, sections 6 (Core write ports and credits), 9 (Register port)
 and 10 (Registers).
 
+10.4 Credit errors in release 1.2
+---------------------------------
+
+A credit pulse that a core returns while its port holds all 8 credits, in a
+cycle without a write, is an extra credit. From release 1.2 such a pulse is
+always dropped and sets the core's bit in ``CREDIT_LO`` or ``CREDIT_HI``,
+and with it ``ERROR[6]``, whatever the port writes in the cycles that follow.
+After the pulse and a later write the port's count is 7.
+
+Release 1.1 and earlier counted such a pulse against a write in one of the
+next two cycles, without setting the bit, and the count was 8 after the
+write. A core that returned one credit too many was then found or missed
+depending on the traffic. In 1.2 the bit can be used to find it. A core that
+returns exactly one pulse for each word never sets the bit in either release,
+and the bit shows its event within the same status delay as before (interface
+specification, section 10.3). The pins, their timing and the register map do
+not change.
+
 
 11. Hand-off views
 ==================
@@ -467,3 +490,11 @@ partition's view of the same corner. The views are written from the SDC
 without its driving cells, since a driving cell on ``clk`` would add its
 delay to every arc of the view. Each view is then read back in the timing
 tool, and each GDS merged with its cells, before the hand-off is complete.
+
+Release 1.2 hands off the same files. The partition's GDS, netlist,
+abstract, timing views and parasitics are written from its ECO database, and
+its abstract keeps the pins and outline of 1.1. The top's database is that of
+1.1, so its netlist and abstract are unchanged. Its GDS is streamed again
+with the ECO partition in each instance, and its timing views are written
+again, since each reads the partition's view of the same corner. The SDC
+files, and with them the port budgets of every timing view, are those of 1.1.

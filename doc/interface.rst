@@ -221,8 +221,8 @@ Event at edge k                             Output                              
 ``pass_in_*`` sampled                       ``pass_out_*``                              k
 ``bc_in_*`` word for a live port sampled    ``core_w*`` of that port                    k+1
 ``cfg_enable`` sampled                      enable register of the ports                k
-``core_credit`` pulse sampled, found at a   ``stat_credit_err`` pulse                   k+1
-full count (section 6.2)
+``core_credit`` pulse sampled, seen in a    ``stat_credit_err`` pulse                   k+1
+cycle with C = 8 and w = 0 (section 6.2)
 last word of slot s sampled on ``bc_in_``   ``stat_drained_version`` updated, and       k+2
                                             ``stat_drained[s]`` high if no port owes
                                             the slot
@@ -330,11 +330,12 @@ are counted in the same way while the core is disabled, and only reset
 reloads the count.
 
 A port may count a pulse up to two cycles after it is seen at the pin, and it
-may write less often than the count allows. The late count changes only the
-outcome of a pulse at a full count that is followed by a write in one of the
-next two cycles. That pulse is either dropped with the error bit set, leaving
-a count of 7 after the write, or counted against the write without an error,
-leaving 8. The design counts it against the write.
+may write less often than the count allows. The late count does not change
+the outcome. A pulse seen in a cycle with C = 8 and w = 0 is always dropped
+and sets the core's bit, whatever the port writes in the cycles that follow,
+so after such a pulse and a later write the count is 7. Release 1.1 and
+earlier counted such a pulse against a write in one of the next two cycles,
+without setting the bit, which left a count of 8 after the write.
 
 
 7. Core enable
@@ -609,9 +610,11 @@ results are allowed.
    * - Credit pulse and write in the same cycle
      - The count is unchanged.
    * - Credit pulse at a full count
-     - The pulse is dropped and sets the core's ``CREDIT`` bit, and with it
-       ``ERROR[6]``. With a write in one of the next two cycles, see section
-       6.2.
+     - A pulse in a cycle with C = 8 and no write is dropped and sets the
+       core's ``CREDIT`` bit, and with it ``ERROR[6]``, also when a write
+       follows in one of the next two cycles. The count after that write is
+       7. Release 1.1 and earlier counted the pulse against such a write
+       without an error (section 6.2).
    * - Credit pulse while the core is disabled
      - Counted as for an enabled core.
    * - Replay read and mirror write on the same mirror SRAM

@@ -475,6 +475,25 @@ its buffer may still be full. The core's write port is reset by the same
 ``rst_n`` and holds no words after a reset. The cycle rules at the pins are
 given in the interface specification, section 6.
 
+Let C(t) and w(t) be the count and the write of cycle t as the interface
+defines them. The port takes ``core_credit`` into ``credit_pulse`` at the pin
+and handles the pulse in the next cycle. A write is taken off
+``credit_count`` at the edge at which its word enters the output register, so
+in the cycle in which ``core_wvalid`` shows the write the count already
+excludes it. In the cycle that handles a pulse seen at the pin in cycle t,
+``credit_count`` therefore holds C(t) - w(t) - w(t+1), and ``core_wvalid``
+holds w(t+1). Their sum is 8 exactly when C(t) = 8 and w(t) = 0, which is
+the case the interface flags. The credit error is ``credit_pulse`` with
+``credit_count + core_wvalid = 8``, and a pulse is counted only when it sets
+no error, both in the count taken with a write and in the count taken
+without one. The write of the pin's cycle needs no register of its own.
+
+Releases 1.1 and earlier flagged a pulse only when ``credit_count`` was 8 and
+no word entered the output register in the handling cycle. A write in one of
+the two cycles after the pin's cycle then absorbed the pulse without an
+error, so a core that returned one credit too many was found only when the
+traffic allowed. Release 1.2 makes the rule exact as an ECO (section 21).
+
 Setting a core's enable bit takes effect at the first word 0 of a block that
 reaches its port afterwards. From there the port owes that block and each
 later one whose mask names it. Setting takes effect no earlier because a core
@@ -565,7 +584,7 @@ beat with SLVERR                   block delivered, code 3 if first       ERROR[
 beat with DECERR                   block delivered, code 4 if first       ERROR[3]
 completion for an unbound grid     ignored                                ERROR[4]
 second completion for a grid       ignored                                ERROR[5]
-credit pulse at a full count       pulse dropped                          core's bit in CREDIT_LO
+credit pulse at C = 8, no write    pulse dropped                          core's bit in CREDIT_LO
                                                                           or CREDIT_HI, and ERROR[6]
 =================================  =====================================  ==========================
 
@@ -1455,7 +1474,169 @@ gap.
 
 The RTL is frozen at commit 9658a5f, the last change to ``rtl/``. A later
 change needs a reason from a report, a review finding or a failing test.
+Release 1.2 leaves ``rtl/`` as frozen. Its credit change is a patch in
+``eco/`` that make applies to a copy of the sources (section 21), so the
+frozen RTL still builds release 1.1.
 
 The sizes and outlines of section 15 are those of the frozen netlists and of
 the release 1.1 layouts of runs 010 (partition) and 011 (top), with
 release 1.0's where a sentence compares them.
+
+
+21. Release 1.2: credit ECO
+===========================
+
+Release 1.2 changes the credit error of the 64 core ports to the exact rule
+of section 9 and nothing else. The pins, their timing, the register map, the
+port budgets and the outlines of both levels stay as in release 1.1 (release
+commit 99c803b). The change is made as a functional ECO of the partition on
+the signed-off 1.1 databases, so that 1.1 stays buildable and its closed
+layouts are kept.
+
+21.1 Rule
+---------
+
+A pulse seen at the pin in a cycle with C = 8 and w = 0 is always dropped and
+sets the core's ``CREDIT`` bit, whatever the port writes in the cycles that
+follow. After such a pulse and a later write the count is 7. The port
+applies it through the sum rule of section 9, which needs no new register, so
+the scan chains, the clock tree and the port's registers are those of 1.1.
+
+21.2 Sources
+------------
+
+The frozen RTL, the locked bench and the 1.1 flow scripts are not changed,
+and make still rebuilds the 1.1 databases from them byte for byte. Before the
+ECO starts, make checks the SHA-256 sums of both levels' final DEFs against
+``eco/start_layouts.sha256`` and stops on a difference. The RTL, model and
+bench changes of 1.2 are patches in ``eco/``, which make applies in name
+order to a copy of ``rtl/``, ``tb/``, ``model/``, ``tests/`` and ``sim/``
+under ``build/eco/src``. The RTL patch touches the credit terms of
+``lpi_core_port`` alone.
+
+The patched RTL is synthesized as the 1.1 partition was. That netlist is the
+reference of the ECO's equivalence check, and the ECO layout's netlist must
+be equivalent to it.
+
+21.3 Cuts and patch
+-------------------
+
+In each core port the old credit terms are replaced between the cuts listed
+below. The scan flip-flops of the layout offer only inverted outputs, so the
+patch takes those. The write select is taken at the D pin of ``core_wvalid``,
+so its load logic is neither copied nor touched. That logic reaches the
+station copy, the replay lane mask and the enables, and a copy would be a
+second unbuffered net across the port tiles.
+
+==================================  ========================================  ==================
+Cut                                 Net in the 1.1 layout                     Patch pin
+==================================  ========================================  ==================
+``credit_pulse``                    inverted register output                  ``credit_pulse_n``
+``credit_count[3:0]``               inverted register outputs                 ``credit_count_n``
+``core_wvalid``                     inverted register output                  ``core_wvalid_n``
+write select                        D pin of ``core_wvalid``                  ``write_next``
+reset                               net of the partition reset's buffer       ``reset_n``
+                                    tree near the port, active low
+``credit_count[3:0]``               D pins                                    ``credit_count_d``
+``credit_level[3:0]``               D pins                                    ``credit_level_d``
+``stat_credit_err`` bit             D pin of the port's status register       ``credit_error_d``
+==================================  ========================================  ==================
+
+The new terms are the module ``credit_patch``
+(``flow/lpi_part_eco/credit_patch.sv``), synthesized on its own, which maps
+to 46 cells. The reset reaches about ten gates of the patch, so each port
+takes it through a buffer of its own rather than loading the tree's net. The
+16 ports therefore add 752 cells. The gates of the old terms that drive
+nothing once the patch is connected are swept, 653 in all, and their list is
+committed as the removed cells of the ECO's sign-off
+(``signoff/lpi_part_eco_swept.toml``), which sign-off holds equal to the
+list that the stage builds.
+
+21.4 ECO stage
+--------------
+
+The stage (``flow/lpi_part_eco/eco.tcl``) runs after the 1.1 layout, on the
+partition's 1.1 final database, in the steps below.
+
+* The 16 patches are connected and the dead gates swept.
+* The new cells are placed on free sites with every start cell locked. The
+  stage fails if a start cell has moved.
+* Repair reaches the new cells and nets only, with every start cell and net
+  held.
+* The touched nets are rerouted incrementally with the clock nets held, so
+  the clock wires stay as they are. A new net that spans more than 10 um
+  keeps twice the usual spacing from other wires.
+* Setup is repaired once more on the extracted wires under the same holds,
+  and the touched nets are routed again.
+* Fill is added, and the final database, netlist and GDS are written.
+
+The spacing rule is needed because with plain spacing a new wire beside a
+clock net delayed the pass station's clock by 1.9 ps at FF, more than the
+flat hold margin. Make compares the wiring of the ECO layout with 1.1's, net
+by net, and fails if the wires of a clock net have changed. The partition's
+hand-off views (abstract, Liberty at SS, TT and FF, netlist and parasitics)
+are then written again from the ECO database, in the same way as for 1.1.
+
+The top's logic does not change, and its database is 1.1's. Only its GDS,
+which holds the partitions', is streamed again. The top is signed off again
+on its own ECO configuration with the ECO partition's views, and its design
+file names the patched partition RTL and bench, because the top's bench
+simulates the partition from its RTL.
+
+21.5 What the ECO keeps
+-----------------------
+
+Each level's ECO configuration has the same limits as 1.1 and a ``[frozen]``
+table whose start is the 1.1 final DEF. The items kept are listed below.
+
+=============  ==========================================  ===============================================
+Level          Kept                                        Changed
+=============  ==========================================  ===============================================
+``lpi_part``   pins, pin order, outline, placement of      credit terms of the 16 ports, wires of the
+               every start cell, clock tree                touched nets, fill, GDS and hand-off views
+top            netlist, placement, pins, pin order,        GDS
+               outline, clock tree
+=============  ==========================================  ===============================================
+
+No spare cells are added. With tied inputs and open outputs they would serve
+no function of the design, and at the top they would break the netlist and
+placement that are kept.
+
+21.6 Goals
+----------
+
+The ECO's own goals are listed below, each with its reason.
+
+======================  ==================================================  ========================================
+Goal                    Value                                               Reason
+======================  ==================================================  ========================================
+cells added             752, 47 in each port                                the patch and its reset buffer only
+cells removed           the 653 swept gates of the committed list           the old credit terms only
+start cells moved       none                                                the 1.1 placement is kept
+nets rerouted           the nets whose pins changed, the patch's own and    the 1.1 wiring is kept
+                        neighbours moved aside, no clock net
+die area                unchanged, 23,925.8 um\ :sup:`2` for the partition  outlines are kept
+                        and 130,126 um\ :sup:`2` for the strip
+partition power at TT   within 0.5% of 1.1's 69.34 mW                       16 small terms change, and no register
+======================  ==================================================  ========================================
+
+Everything else that 1.1 met is kept: sign-off at both levels on the ECO
+configurations, flat timing in both modes at SS, TT and FF, IR drop, the
+broadcast depth of 7, the host bus of 4 cycles, a block every 128 cycles,
+the SLVT share, every scan chain shifting, partition utilization within
+55.0 to 57.0%, the bus plan matched, and mutants and coverage on the patched
+design at least as in 1.1.
+
+21.7 Hold
+---------
+
+Hold at FF has almost no margin to lose. In 1.1 flat hold stands at
++0.56 ps on the host bus into ``u_part0``, so a route change that adds about
+1 ps to the pass station's clock breaks it, and the top's netlist is frozen. The ECO route therefore holds the clock
+nets and spaces the long new nets (section 21.4), and flat timing on the ECO
+layouts gates the release.
+
+If flat hold or the top's own hold fails, the top may take one stage limited
+to hold-delay cells on the failing ``pass_in_`` inputs. Those cells are
+listed as exceptions of the top's ``[frozen]`` table, with the reason. No
+other change to the top is allowed.
