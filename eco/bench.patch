@@ -454,7 +454,7 @@
      u_reg.expect_value(REG_REPLAY_LO, 32'd0, '1, "REPLAY_LO");
      u_reg.expect_value(REG_REPLAY_HI, 32'd0, '1, "REPLAY_HI");
      u_reg.expect_value(REG_LAUNCHES,  32'(launches), '1, "LAUNCHES");
-@@ -1789,6 +1798,285 @@
+@@ -1789,6 +1798,284 @@
      note($sformatf("port %0d (period %0d, stall %0d) met its next block at offsets %s", port, period, stall, seen));
    endtask
  
@@ -639,7 +639,7 @@
 +    clear_credit_errors();
 +  endtask
 +
-+  // Every core stops returning credit in two full blocks, so its port falls
++  // Every core stops returning credit in a full block, so its port falls
 +  // into replay, and short blocks follow. The cores come back one local
 +  // index at a time, so that each port but the last of its partition waits
 +  // in replay behind others with a full count. While a core owes words it
@@ -650,14 +650,13 @@
 +  localparam int BEHIND_BURSTS = 8;
 +
 +  task automatic behind_burst(bit reverse, int shift);
-+    logic [31:0] grids [2];
++    logic [31:0] grid;
 +    int          local_index;
 +    set_dead(1'b1);
-+    for (int i = 0; i < 2; i++)
-+      grids[i] = send(random_pointer(), MAX_ARG_BYTES);
-+    for (int i = 0; i < 24; i++)
++    grid = send(random_pointer(), MAX_ARG_BYTES);
++    for (int i = 0; i < 12; i++)
 +      void'(send(random_pointer(), 16 * test_rng.range(0, 4)));
-+    wait_word(0, grids[0], CORE_CREDITS - 1);
++    wait_word(0, grid, CORE_CREDITS - 1);
 +    wait_cycles(20 + shift);
 +    for (int c = 0; c < core_count; c++)
 +      core_pulse_at_full[c] = 1'b1;
@@ -740,7 +739,7 @@
    // ==========================================================================
    // Run selection
    // ==========================================================================
-@@ -1809,6 +2097,7 @@
+@@ -1809,6 +2096,7 @@
      #(period_ns * 0.25);
      rst_n         = 1'b1;
      release_cycle = cycle + 1;
@@ -748,7 +747,7 @@
      wait_cycles(4);
  
      case (test_name)
-@@ -1823,6 +2112,7 @@
+@@ -1823,6 +2111,7 @@
        "random_reset": run_random_reset();
        "models":       run_models();
        "random":       run_random();
