@@ -105,3 +105,53 @@ removes the 653 swept gates, and moves, resizes or removes no other cell
 are new, 653 gone, 147 have other pins and 312 were moved aside by the
 router; no clock net changed (``runs/tables/013_lpi_part_eco_route_changes.txt``).
 Utilization reads 55.8% (9,486.5 um2 of cells; 1.1: 9,474.7).
+
+4. Bench and model
+==================
+
+The patched bench counts credits by the exact rule at every port and checks
+each read of ``CREDIT_LO``, ``CREDIT_HI`` and ``ERROR[6]`` against its model
+in every run. Its new credit run (``+test=credit``, in the top's bench for
+all 64 cores and in the partition's bench for its 16 ports) starts with a
+pulse at C = 8 and no write followed by word 0 one cycle later, then the
+same with word 0 two and three cycles later, a pulse and word 0 in one
+cycle, pulses at C = 7 then 8, pulses at a full count while the core is
+disabled and across the cycle its enable is set, pulses at a full count
+through replay, rejoin and live words, and pulses at the edges that end
+reset. After each case every core stops returning credit and must take
+exactly its count of further words. Sign-off allows 12 runs in a design
+file, so the credit run takes the place of ``+test=random +seed=2`` and ends
+with that same random run.
+
+On the 1.1 RTL the patched bench fails on the first case, and every other
+run passes (``runs/excerpts/013_bench_on_1_1.txt``):
+
+.. code-block:: text
+
+   BENCH ERROR cycle 73 test credit: register 0x30 reads 0x00000000, credit errors at the pins give set 0xffffffff and clear 0x00000000
+   BENCH ERROR cycle 21: stat_credit_err 0x0000, the credit rule gives 0xffff     (partition bench)
+
+On the patched RTL every run passes at both levels (sign-off's bench check,
+15 of 15 items each, ``runs/excerpts/013_bench.txt``). The model's tests
+pass on the patched copy (78), and its 8 new cases fail on the frozen model.
+The credit runs take 37.1 s (top) and 37.9 s (partition) of the 40 s that a
+run may take.
+
+Mutants on the patched design, from sign-off's mutants check on copies of
+the ECO configurations that named the same patched sources (4 cores):
+
+=========  ===================  ===================
+Level      1.2                  1.1 (runs 010, 011)
+=========  ===================  ===================
+top        28 of 30, 19 of 20   28 of 30, 19 of 20
+partition  27 of 30, 19 of 20   28 of 30, 19 of 20
+=========  ===================  ===================
+
+The patched port moves where the mutants fall, so the draws differ from
+1.1's. The partition's survivors are three in ``lpi_replay_sched.sv`` and
+one in the patched port, ``lpi_core_port.sv:172``, ``level_if_write[1]``
+stuck at 0. By reading of the RTL, it lowers the credit level that the
+replay scheduler sees after a write, which can slow replay but does not
+change what a core receives, and no check of the bench times replay that
+closely. It stands open: the bench needs a check of the replay's pace to
+catch it.

@@ -38,9 +38,18 @@ Run   Level         Stage        WNS        TNS       Hold      Overflow  DRC   
 011   socorro_lpi   sign-off     +0         0         +0.64     6         0      38.3% (top)  SIGNOFF PASS, --record; IR 1.73%
 012   lpi_part      release      +0         0         +3.12     n/a       0      55.8%        SIGNOFF PASS, release bars
 012   socorro_lpi   release      +0         0         +0.64     6         0      38.3% (top)  SIGNOFF PASS, release bars
+013   lpi_part      ECO (A)      -215.86    -7,752    +6.41     0         0      n/a          patch mapped for area too slow
+013   lpi_part      ECO (C)      +16.78     0         +6.38     0         0      n/a          a clock leaf moved aside
+013   lpi_part      ECO (E)      +11.83     0         +5.07     0         0      n/a          clock held; trunk +2.2 fF
+013   lpi_part      ECO (I)      +10.78     0         +6.48     0         0      55.8%        adopted: long new nets spaced
+013   lpi_part      sign-off     +0         0         +3.16     0         0      55.8%        all but grid; fill fix, record
+013   socorro_lpi   sign-off     +0         0         +0.64     0         0      38.3% (top)  open: frozen (tool), record
 ====  ============  ===========  =========  ========  ========  ========  =====  ===========  ================================
 
-Run 010 lays out release 1.1; its record is ``010_release_1_1.rst``, and
+Run 013 is release 1.2's credit ECO on the 1.1 databases
+(``013_credit_eco.rst``); its ECO rows give the stage's own timing on
+extracted wires (setup of the flops at SS), and run 014 is the release
+procedure of 1.2 (``014_release_1_2.rst``). Run 010 lays out release 1.1; its record is ``010_release_1_1.rst``, and
 the rows above are the attempts that decided something, with their
 figures. Run 011 closes the top's IR drop on the 1.1 layouts and
 signs the top off (``011_top_ir.rst``); run 012 is the release procedure of
