@@ -1598,6 +1598,11 @@ top            netlist, placement, pins, pin order,        GDS
                outline, clock tree
 =============  ==========================================  ===============================================
 
+The top's final DEF is release 1.1's byte for byte, and sign-off's frozen
+check stops on a final layout that equals its start. Make therefore also
+holds the top's DEF, netlist and synthesized netlist to 1.1's files, whose
+SHA-256 it checks against run 012's.
+
 No spare cells are added. With tied inputs and open outputs they would serve
 no function of the design, and at the top they would break the netlist and
 placement that are kept.
@@ -1613,8 +1618,9 @@ Goal                    Value                                               Reas
 cells added             752, 47 in each port                                the patch and its reset buffer only
 cells removed           the 653 swept gates of the committed list           the old credit terms only
 start cells moved       none                                                the 1.1 placement is kept
-nets rerouted           the nets whose pins changed, the patch's own and    the 1.1 wiring is kept
-                        neighbours moved aside, no clock net
+nets rerouted           at most 2,000: the nets whose pins changed, the     the 1.1 wiring is kept
+                        patch's own and neighbours moved aside, no clock
+                        net
 die area                unchanged, 23,925.8 um\ :sup:`2` for the partition  outlines are kept
                         and 130,126 um\ :sup:`2` for the strip
 partition power at TT   within 0.5% of 1.1's 69.34 mW                       16 small terms change, and no register
@@ -1632,9 +1638,13 @@ design at least as in 1.1.
 
 Hold at FF has almost no margin to lose. In 1.1 flat hold stands at
 +0.56 ps on the host bus into ``u_part0``, so a route change that adds about
-1 ps to the pass station's clock breaks it, and the top's netlist is frozen. The ECO route therefore holds the clock
-nets and spaces the long new nets (section 21.4), and flat timing on the ECO
-layouts gates the release.
+1 ps to the pass station's clock breaks it, and the top's netlist is frozen.
+The ECO route therefore holds the clock nets and spaces the long new nets
+(section 21.4), and flat timing on the ECO layouts gates the release.
+
+On the ECO layouts of run 013 the partition's hold at FF reads +3.16 ps
+(1.1: +3.12 ps), the top's +0.64 ps as in 1.1, and flat hold +0.50 ps on
+the host bus into ``u_part0``, so no top stage was needed.
 
 If flat hold or the top's own hold fails, the top may take one stage limited
 to hold-delay cells on the failing ``pass_in_`` inputs. Those cells are
