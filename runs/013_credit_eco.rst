@@ -155,3 +155,59 @@ replay scheduler sees after a write, which can slow replay but does not
 change what a core receives, and no check of the bench times replay that
 closely. It stands open: the bench needs a check of the replay's pace to
 catch it.
+
+5. Sign-off in the working tree
+===============================
+
+Both ECO configurations were first run in full with a design file that
+named the patched RTL and the bench as frozen (the bench patch was not yet
+written). The partition passed 29 checks and failed the grid (the fillers'
+open supply pins, section 2) and record (no row yet). The top passed 28 and
+failed frozen, levels, goals and record:
+
+* frozen stopped with "frozen.start is the final layout itself": the top's
+  final DEF is release 1.1's byte for byte, which sign-off takes for a
+  configuration fault. A copy of the DEF with one comment line added passed
+  the same check (6 of 6 items), so the check itself would judge the top's
+  layout unchanged; that copy is not used. The item stands in
+  ``signoff/pending`` with a ``tool:`` reason, and make's
+  ``eco_top_unchanged`` check compares the top's DEF, netlist and
+  synthesized netlist with 1.1's.
+* levels needs a partition run that judged the same GDS in full; the
+  partition's GDS had been rebuilt after its run.
+* goals on cells added, removed and nets rerouted measured nothing with
+  frozen stopped; those goals were removed.
+
+On the final stage and patches, each configuration then ran with
+``--record`` on the checks that give the recorded figures, with the bench
+and coverage. Both passed them; the top's levels failed again, as the
+partition's record run was not a full one. Without a partition run to read,
+the top's power figure was its own 54.878 mW, so the record holds the
+strip's power as sign-off sums it (54.878 mW and four partitions of
+69.349 mW, 332.275 mW). Flat timing (``runs/excerpts/013_flat_timing.txt``)
+closed in both modes at SS, TT and FF with a worst hold of +0.50 ps in func
+at FF on the host bus into ``u_part0`` (1.1: +0.56 ps), and the scan shift
+passed on all 16 chains.
+
+The partition's drc check was drawn four more times (``signoff run --only
+drc --seed N`` for N of 1 to 4, each into its own folder, as ``make
+drc-draws`` runs them, but with the configuration of the first full run,
+which differs from ``signoff/lpi_part_eco.toml`` in its design file alone). Each draw
+ran the deck on 51 of the die's 255 windows and found no judged marker
+(55,143, 55,248, 55,095 and 54,718 markers of rules that stock blocks break
+too, which sign-off does not judge). Two draws of the top (seeds 1 and 2)
+were started and had not ended when the session ended; seeds 3 and 4 were
+not run.
+
+==================================  ===============  ===============
+Figure                              1.1              1.2 (ECO)
+==================================  ===============  ===============
+partition hold at FF, sign-off      +3.12 ps         +3.16 ps
+partition power at TT               69.338 mW        69.349 mW
+partition wire length               594,152 um       598,388 um
+partition cell area                 9,474.7 um2      9,486.5 um2
+top hold at FF, sign-off            +0.64 ps         +0.64 ps
+strip power at TT                   332.231 mW       332.275 mW
+flat hold at FF, host bus           +0.56 ps         +0.50 ps
+flat setup at SS, host bus          +58.33 ps        +58.52 ps
+==================================  ===============  ===============
