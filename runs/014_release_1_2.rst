@@ -25,8 +25,8 @@ commit, which changes only documents and run records.
 Result so far
 =============
 
-The clone of a1f5600 ran ``make signoff`` (sign-off on 12 cores
-for sign-off, beside two of the top's extra DRC draws and a flat-timing run
+The clone of a1f5600 ran ``make signoff`` (sign-off on 12 cores,
+beside two of the top's extra DRC draws and a flat-timing run
 of the working tree, both at lower priority). The session ended before
 ``make signoff`` had finished: the partition was signed off, and the top's
 sign-off was still running. ``make release`` was not reached.
