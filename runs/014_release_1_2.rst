@@ -44,7 +44,11 @@ top files                                    DEF, netlist and synthesized netlis
                                              to release 1.1's
 ``signoff run signoff/lpi_part_eco.toml``    SIGNOFF PASS lpi_part-eco, 31 checks,
                                              ``record`` 17 of 17
-``signoff run signoff/socorro_lpi_eco.toml`` running when the session ended
+``signoff run signoff/socorro_lpi_eco.toml`` running when the session ended; 19 checks
+                                             had passed (among them bench 15 of 15 on
+                                             the final patches, coverage, slack, power
+                                             and routing) and none had failed
+                                             (``014_socorro_lpi_eco_signoff_partial.txt``)
 own checks, bus plan, ``make release``       not reached
 ===========================================  ============================================
 
