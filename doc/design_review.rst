@@ -129,8 +129,8 @@ Bench runs are named by their ``test=`` argument.
        bus to ``u_part3``, and be bound again under them.
      - high
      - A partition reports slot s drained for version v only after it has
-       received the last word of v and each enabled port in the block's mask
-       has written its words. The allocator releases the slot only when all four
+       received the last word of v and each port that took word 0 of v and
+       is still enabled has written its words. The allocator releases the slot only when all four
        partitions report the slot's current version.
      - ``test=slots``
    * - 11

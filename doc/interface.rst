@@ -229,6 +229,9 @@ last word of slot s sampled on ``bc_in_``   ``stat_drained_version`` updated, an
 last owed word of slot s put on a port's    ``stat_drained[s]`` high if no other port   k+2
 pins at edge k                              owes the slot
 word 0 of slot s sampled on ``bc_in_``      ``stat_drained[s]`` low                     k+2
+``cfg_enable`` bit of a port that owes      ``stat_drained[s]`` high if no other port   k+2
+slot s sampled 0                            owes the slot and its last word has been
+                                            received
 ``rst_n`` sampled low                       logic in reset, ``core_wvalid`` and         k+1
                                             ``stat_*`` 0
 ==========================================  ==========================================  =======
@@ -238,8 +241,9 @@ slot until the edge after the block's last word is on its pins with
 ``core_wvalid`` and ``core_wlast`` high. ``stat_drained[s]`` is high when the
 last word of the slot's latest block has been received and no port owes the
 slot, at the edges the table gives. A port whose enable bit is 0 owes
-nothing. ``stat_replay`` follows the port's replay state
-one edge later.
+nothing. A word that enters a port's output register at the edge at which its
+enable register falls is still written. ``stat_replay`` follows the port's
+replay state one edge later.
 
 After ``rst_n`` is sampled high at edge k, the logic works from edge k+1, and
 a ``core_credit`` pulse sampled at edge k or later is counted. During reset
@@ -254,10 +258,11 @@ edges after the root takes reset, while the partitions are still in reset.
 
 The partition relies on the rules below, which the top meets.
 
-* ``bc_in_`` carries the words of a block in order from word 0, one per
-  cycle, with ``bc_in_last`` on the last word and slot, version and mask
-  constant over the block. The words of one block are not interleaved with
-  those of another.
+* ``bc_in_`` carries the words of a block in order from word 0, at most one
+  per cycle, and idle cycles may stand between the words of a block.
+  ``bc_in_last`` marks the last word, and slot, version and mask are constant
+  over the block. The words of one block are not interleaved with those of
+  another.
 * Word 0 of a new version of slot s is sent only after every partition has
   shown ``stat_drained[s]`` with the slot's previous version.
 * ``scan_en`` is 0 in func mode.
@@ -381,9 +386,9 @@ Each accepted descriptor binds one of eight slots under the rules below.
 * A descriptor whose grid ID is bound waits until that slot is released, and
   the descriptors behind it wait as well.
 * Slot s is released only after a completion for its grid has been taken and
-  every core that is enabled and named in the block's mask has received the
-  block's last word or has been disabled. No word of the next version of slot s
-  reaches any core before that.
+  every core that took word 0 of the block and is still enabled has received
+  the block's last word. No word of the next version of slot s reaches any
+  core before that.
 * A completion for a grid that is bound and whose completion has not been
   taken is recorded. A completion for a grid that is not bound sets
   ``ERROR[4]`` and is lost, and a further completion for a bound grid sets
@@ -391,7 +396,8 @@ Each accepted descriptor binds one of eight slots under the rules below.
 * A descriptor binds its slot when it leaves the queue. A completion for a
   grid whose descriptor is still queued therefore counts as unbound.
   Software must send a completion only for a launched grid, whose block has
-  begun to reach its cores.
+  begun to reach its cores. A grid whose mask names no enabled core counts as
+  launched once its descriptor has left the queue (``STATUS[6:0]``).
 
 The ``LAUNCHES`` register counts descriptors taken on ``desc_``.
 
@@ -576,8 +582,8 @@ results are allowed.
        the new binding. Between the two, either outcome is allowed.
    * - Completion arriving before its block is delivered
      - The completion is recorded. The slot stays bound until each core that
-       is enabled and named in the mask has received the last word, and the
-       block is delivered in full.
+       took word 0 of the block and is still enabled has received the last
+       word, and the block is delivered in full.
    * - Descriptor with a grid ID that is still bound
      - The descriptor waits at the head of the queue until the slot is
        released, and later descriptors wait behind it. It then binds a slot

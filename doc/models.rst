@@ -155,7 +155,8 @@ partition RTL does. Both models follow them and the specification carries them.
    cycle after the output register has taken it, so the drain report comes one cycle later than an
    owe bit cleared at the output register would give. A disabled port owes nothing.
 3. The drained flag of slot s is raised when the last word of the current version has been received
-   and no port owes slot s. It then stays raised until a port accepts word 0 of the next version.
+   and no port owes slot s. It then stays raised until word 0 of the next version reaches the
+   partition.
 4. The allocator releases a slot only when the completion has arrived and every partition's report
    shows drained with the slot's current version. A completion kept before the block is sent stays
    valid.

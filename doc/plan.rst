@@ -538,16 +538,18 @@ completion, the completion is recorded, and it stays recorded until the slot is
 released, even when it comes before the block is sent. A completion for a grid
 ID that is not bound sets ERROR[4] and is lost. This includes a grid whose
 descriptor is still in the queue, so a completion may be sent only for a grid
-that has been launched, whose block has begun to reach its cores. A second
-completion for a bound grid sets ERROR[5] and is ignored, also when it meets
-the release of the slot in the same cycle.
+that has been launched, whose block has begun to reach its cores. A grid
+whose mask names no enabled core counts as launched once its descriptor has
+left the queue (``STATUS[6:0]``). A second completion for a bound grid sets
+ERROR[5] and is ignored, also when it meets the release of the slot in the
+same cycle.
 
 10.3 Drain and release
 ----------------------
 
 A partition raises ``stat_drained[s]`` when it has received the last word of
 the current version of slot s and no port owes slot s. The flag stays raised
-until a port accepts word 0 of the next version of the slot.
+until word 0 of the next version of the slot reaches the partition.
 ``stat_drained_version[4s+3:4s]`` holds the version of slot s whose last word
 the partition received most recently. Both are 0 after reset, so a slot is
 reported drained only after a last word of it has been received since reset,
@@ -1276,16 +1278,17 @@ measure (run 007). The partition's registers see ``clk`` 224, 171 and 143 ps
 after its pin at SS, TT and FF, and the top's tree puts the partitions'
 registers 0 to 40 ps after its own (``partition_lag``). Each level's budget
 counts from the mean arrival at its own registers. Flat timing of both
-levels instead counts the strip's budgets from the register nearest the mean
-of all registers, which the partitions dominate. At the slow corner that
-reference stands about 35 ps after the top's own, so a path from the west
-pins into ``u_part0`` loses 35 ps in flat timing against the top's own
-sessions, and gains it the other way. With a 5% derate on each side of about
-340 ps of clock path that the two ends do not share, such a path also pays
-about 35 ps of derate that neither level alone sees in full. The budgets
-stay as in the table: the host bus's partition share is met in the
-partition's own run, and the top's layout flow repairs the host-bus inputs
-against a budget 35 ps larger than the 330 ps that sign-off holds it to.
+levels counts the strip's budgets from the register nearest the mean clock
+arrival of the top's own registers, the reference that the top's own
+sign-off takes, so the partitions' registers do not move it. A path from the
+west pins into ``u_part0`` crosses about 340 ps of clock path that its two
+ends do not share, and with a 5% derate on each side it pays about 35 ps of
+derate that neither level alone sees in full. The budgets stay as in the
+table, and the host bus's partition share is met in the partition's own run.
+The top's layout flow repairs the host-bus inputs against a budget 35 ps
+larger than the 330 ps that sign-off holds them to (``host_bus_flow_margin``
+in the top's layout configuration), which leaves that much setup margin on
+the bus.
 
 
 17. Metal and power
