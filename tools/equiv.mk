@@ -56,3 +56,13 @@ equiv-lpi_part_eco: build/checks/equiv_case.txt build/lpi_part_eco/final.def bui
 	$(EQUIV_PREPARE) lpi_part --rtl $(lpi_part_eco_rtl) --build build/lpi_part_eco --hints build/lpi_part_eco/stages \
 	  --def build/lpi_part_eco/final.def --out build/checks/lpi_part_eco_equiv \
 	  --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) --command '$(EQUIV_COMMAND)' $(equiv_lpi_part_options)
+
+# The top after the AXI reset ECO against the patched RTL, with the ECO
+# partition's abstract, and its synthesized netlist against the same RTL.
+.PHONY: equiv-socorro_lpi_eco
+equiv-socorro_lpi_eco: build/checks/equiv_case.txt build/socorro_lpi_eco/final.def build/socorro_lpi_eco/synth.v \
+  build/lpi_part_eco/views/lpi_part.lef
+	$(EQUIV_PREPARE) socorro_lpi --rtl $(socorro_lpi_eco_rtl) --build build/socorro_lpi_eco --hints build/socorro_lpi_eco/stages \
+	  --def build/socorro_lpi_eco/final.def --out build/checks/socorro_lpi_eco_equiv \
+	  --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) --command '$(EQUIV_COMMAND)' \
+	  $(equiv_socorro_lpi_options:$(EQUIV_PARTITION_LEF)=build/lpi_part_eco/views/lpi_part.lef)
