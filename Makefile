@@ -20,9 +20,9 @@ LEVELS := lpi_part socorro_lpi
 # ---------------------------------------------------------------- help
 .PHONY: help
 help:
-	@echo "make test       what CI runs: model tests, bench and mutants of release 1.2, both levels to detailed"
-	@echo "                routing, the partition's credit ECO, flow and floorplan checks, early sign-off and"
-	@echo "                equivalence"
+	@echo "make test       what CI runs: model tests, bench and mutants of release 1.3, both levels to detailed"
+	@echo "                routing, the partition's credit ECO and the top's AXI reset ECO, flow and floorplan"
+	@echo "                checks, early sign-off and equivalence"
 	@echo "make model      Murphi models of the replay rules and slot life cycle (outside CI)"
 	@echo "make survivor-probe  bench runs with counters for the states the surviving mutants need (outside CI)"
 	@echo "make clock-report  clock tree, insertion and port register spread of both levels at SS and FF"
@@ -30,13 +30,13 @@ help:
 	@echo "make power-groups  power of both levels by group from sign-off, release 1.0 against the last sign-off"
 	@echo "make layout     both levels to GDS"
 	@echo "make views      hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
-	@echo "make signoff    both levels of 1.1 from a clean build to GDS, the 1.2 credit ECO, sign-off of both"
+	@echo "make signoff    both levels of 1.1 from a clean build to GDS, the ECOs of 1.3, sign-off of both"
 	@echo "                ECO configurations and the project's own checks"
 	@echo "make release    after make signoff: the release bars on both ECO configurations"
 	@echo "make drc-draws  after make signoff: four more draws of each level's sampled DRC"
 
 # ---------------------------------------------------------------- reference model
-# The model's tests as frozen, and as patched for release 1.2.
+# The model's tests as frozen, and as patched for release 1.3.
 .PHONY: model-tests model-tests-eco
 model-tests:
 	python3 -m pytest -q tests
@@ -45,7 +45,7 @@ model-tests-eco: eco-sources
 	cd $(eco_src) && python3 -m pytest -q -p no:cacheprovider tests
 
 # ---------------------------------------------------------------- bench
-# The bench of release 1.2: the patched RTL with the patched testbench, on the
+# The bench of release 1.3: the patched RTL with the patched testbench, on the
 # ECO configurations, whose lock check also covers the frozen bench.
 .PHONY: bench mutants coverage
 bench: eco-sources
@@ -74,14 +74,18 @@ early: early-lpi_part early-socorro_lpi
 equiv: equiv-lpi_part equiv-socorro_lpi
 
 # The mutants take longer than both benches together, so they run beside them.
-# The patched sources are made first, since all three read them. The ECO
-# stage runs on the partition's final database, which the top's route needs.
+# The patched sources are made first, since all three read them. The
+# partition's ECO stage runs on its final database, which the top's route
+# needs, and the top's ECO on the top's final database with the ECO
+# partition's views.
 test:
 	$(MAKE) eco-sources
 	$(MAKE) -j 4 model-tests model-tests-eco bench mutants
 	$(MAKE) route
 	$(MAKE) eco-partition
-	$(MAKE) -j 3 flow-checks early equiv equiv-lpi_part_eco
+	$(MAKE) -j 3 eco-views
+	$(MAKE) eco-top
+	$(MAKE) -j 3 flow-checks early equiv equiv-lpi_part_eco equiv-socorro_lpi_eco
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, LEF, Liberty at each corner, netlist, SPEF at each corner and the SDC
@@ -92,8 +96,8 @@ views: $(handoff_targets)
 	@echo "views: $(words $(filter %.txt,$(handoff_targets))) checks passed, hand-off in $(HANDOFF)"
 
 # ---------------------------------------------------------------- sign-off
-# Release 1.2: from a clean build, both levels of release 1.1 to GDS, then
-# the credit ECO on their databases, the sign-off of both ECO configurations
+# Release 1.3: from a clean build, both levels of release 1.1 to GDS, then
+# the ECOs on their databases, the sign-off of both ECO configurations
 # (the partition's first, since the top's reads it) and the project's own
 # checks on the ECO layouts.
 .PHONY: signoff signoff-lpi_part signoff-socorro_lpi signoff-lpi_part_eco signoff-socorro_lpi_eco own-checks
@@ -121,7 +125,7 @@ signoff-socorro_lpi:
 # The bus plan is generated from the layouts just signed off, under the run
 # number of their record in runs/ and the commit checked out, and is then
 # held to the specification's table.
-SIGNOFF_RUN ?= 014
+SIGNOFF_RUN ?= 016
 
 # After make signoff, the release bars on each ECO configuration. A release
 # run compares its figures with runs/signoff.csv and cannot record them. Each
@@ -138,7 +142,7 @@ release-socorro_lpi_eco:
 	signoff run signoff/socorro_lpi_eco.toml --release -j 12 --out $(RELEASE_OUT)/socorro_lpi_eco
 
 # ---------------------------------------------------------------- extra DRC draws
-# Sign-off's drc check samples a fifth of the windows. On the release 1.2
+# Sign-off's drc check samples a fifth of the windows. On the release 1.3
 # layouts each level's check is drawn four more times, each in a folder of
 # its own.
 DRC_SEEDS ?= 1 2 3 4
@@ -154,7 +158,7 @@ own-checks: check-depth check-slvt check-ir flat-timing scan-shift check-floorpl
 	$(MAKE) bus-compare
 
 # ---------------------------------------------------------------- README picture
-# The small pictures in the README, from the release 1.2 layouts. The top's
+# The small pictures in the README, from the release 1.3 layouts. The top's
 # picture draws the partition's cells inside each partition.
 .PHONY: readme-picture
 readme-picture: build/socorro_lpi_eco/final.def build/lpi_part_eco/views/lpi_part.lef build/lpi_part_eco/final.def

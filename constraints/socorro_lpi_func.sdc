@@ -25,8 +25,13 @@ if {[info exists ::flat_reference_pin]} {
 }
 
 # ---------------------------------------------------------------- reset
-# rst_n is asynchronous. It clears the synchronizer and, through its output,
-# drops the AXI handshakes at once; the bound keeps that within one period.
+# rst_n is asynchronous. It reaches the synchronizer's first data input, and
+# it gates the AXI4 read master's handshake outputs, m_axi_arvalid and
+# m_axi_rready, so that they fall as soon as it falls (AMBA AXI4, section
+# A3.1.2). The bound keeps each path within one period; to those two outputs
+# their 300 ps budget counts within it, so they fall at most 366.667 ps after
+# rst_n. The rise of rst_n does not pass the gate, whose other input, the
+# synchronizer's output, is then still low; the outputs rise only from it.
 set_max_delay 666.667 -ignore_clock_latency -from [get_ports rst_n]
 # A hold check has no meaning for an input without a clock.
 set_false_path -hold -from [get_ports rst_n]
@@ -51,10 +56,10 @@ set_output_delay {*}$outside -min 0   [get_ports {reg_ack reg_rdata*}]
 
 # ---------------------------------------------------------------- host bus
 # The host bus runs from the west pins straight into u_part0's station. Flat
-# timing references its budget to the register nearest the mean of all
-# registers, the partitions' included, which the top's own sessions cannot
-# see; it stands about 35 ps later at the slow corner. The layout flow
-# therefore repairs these inputs against a budget that much larger.
+# timing references its budget to the register that the top's own sign-off
+# takes, the one nearest the mean clock arrival of the top's own registers.
+# The layout flow repairs these inputs against a budget larger by
+# host_bus_flow_margin, which it leaves as setup margin on this bus.
 set host_bus_budget 330
 if {[info exists ::host_bus_flow_margin] && ![info exists ::timing_view]} {
   set host_bus_budget [expr {330 + $::host_bus_flow_margin}]

@@ -140,8 +140,9 @@ Bench runs are named by their ``test=`` argument.
      - medium
      - These three are register outputs that fall at a clock edge, one edge
        before their logic takes reset. ``m_axi_arvalid`` and ``m_axi_rready``
-       are gated by the synchronizer output, since the interconnect is reset
-       with the design. Row 15 moved all of these edges.
+       are gated by ``rst_n`` and the synchronizer output, since the
+       interconnect is reset with the design. Row 15 gives the timing of all
+       five.
      - ``test=reset``, ``test=random_reset``
    * - 12
      - With the ``clk`` pin on the west edge, the clock insertion delay to the
@@ -181,10 +182,17 @@ Bench runs are named by their ``test=`` argument.
        found it on the first routed top (run 005).
      - medium
      - The synchronizer takes ``rst_n`` at its data input, so both edges are
-       synchronized. The ready and acknowledge outputs fall at the third
-       edge, the AXI4 valid and ready at the second, and the partitions take
-       reset at the sixth. The minimum length of 16 cycles still covers them.
-     - sign-off crossings check, ``test=reset``, ``test=random_reset``
+       synchronized, and every other register and clock gate takes reset only
+       from its output. The ready and acknowledge outputs fall at the third
+       edge and the partitions take reset at the sixth. ``m_axi_arvalid`` and
+       ``m_axi_rready`` are each the AND of their register, the synchronizer
+       output and ``rst_n``, so they fall as soon as ``rst_n`` falls, as AXI4
+       section A3.1.2 allows, and rise only from their registers. The minimum
+       length of 16 cycles still covers them.
+     - sign-off crossings check, ``test=reset`` (an address waiting for
+       ``m_axi_arready`` at the fall of ``rst_n``), ``test=random_reset``,
+       the top testbench's check in every run that both outputs are 0 at
+       each edge while ``rst_n`` is low
 
 3. Review of release 1.1
 ========================

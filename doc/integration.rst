@@ -218,9 +218,9 @@ the top region's registers (specification, section 14.1).
 
 ``rst_n`` is asynchronous and active low, and it is synchronized inside the
 strip. It must be held low for at least 16 cycles with ``clk`` running, and
-it is timed as a bound of one period from the pin to the synchronizer. In
-scan mode the synchronizer is bypassed and ``rst_n`` drives the reset
-directly.
+it is timed as a bound of one period from the pin to the synchronizer and to
+``m_axi_arvalid`` and ``m_axi_rready``, which it also gates. In scan mode
+the synchronizer is bypassed and ``rst_n`` drives the reset directly.
 
 The AXI4 interconnect and the write ports of the 64 cores must be reset by the
 same ``rst_n``, asserted with it and held as long. The design relies on it.
@@ -239,8 +239,10 @@ Interface    Reset behaviour and what the neighbour must do
 ``reg_``     the master may keep running, and an access not acknowledged
              before the third edge is lost, while a request held through the
              reset is served as a new one
-``m_axi_``   ``m_axi_arvalid`` and ``m_axi_rready`` fall at the second edge,
-             and the interconnect, in reset, ignores them until then
+``m_axi_``   ``m_axi_arvalid`` and ``m_axi_rready`` fall as soon as ``rst_n``
+             falls, with no clock edge, and are 0 at every edge while it is
+             low, so an address that waits for ``m_axi_arready`` is withdrawn,
+             as AXI4 allows in reset
 ``core_``    ``core_wvalid`` falls at the sixth edge, and the cores, in reset,
              ignore it until then, while credit pulses sampled up to the
              fourth edge after ``rst_n`` rises are ignored

@@ -47,9 +47,11 @@ Port           Width  Dir  Edge   Budget  Meaning
 ``scan_out``   16     out  west   300     scan chain outputs
 =============  =====  ===  =====  ======  ===============================================
 
-``rst_n`` is timed as a bound of one period from the pin to the reset
-synchronizer (666.667 ps in func mode, 5 ns in shift mode) and has no hold
-check.
+``rst_n`` is timed as a bound of one period from the pin (666.667 ps in func
+mode, 5 ns in shift mode) and has no hold check. The bound covers the paths
+to the reset synchronizer and to ``m_axi_arvalid`` and ``m_axi_rready``.
+These two outputs count their 300 ps budget within it, so in func mode they
+fall at most 366.667 ps after ``rst_n`` falls (section 11).
 
 2.2 Descriptor and completion
 -----------------------------
@@ -540,8 +542,9 @@ Interface    While ``rst_n`` is asserted                         After ``rst_n``
 ``reg_``     ``reg_ack`` is low from the third edge, and an      a request held through reset is served as a new
              access not yet acknowledged is dropped              one, ``reg_ack`` rising no earlier than the fifth
                                                                  edge
-``m_axi_``   ``m_axi_arvalid`` and ``m_axi_rready`` fall at the  the first address is issued for a descriptor
-             second edge                                         taken after reset
+``m_axi_``   ``m_axi_arvalid`` and ``m_axi_rready`` fall as      the first address is issued for a descriptor
+             soon as ``rst_n`` falls, with no clock edge, and    taken after reset
+             are 0 at every edge while ``rst_n`` is low
 ``core_``    ``core_wvalid`` falls at the sixth edge             each port holds 8 credits, pulses sampled up to
                                                                  the fourth edge are ignored, and pulses sampled
                                                                  from the fifth edge on are counted
@@ -554,9 +557,16 @@ and ``core_wvalid`` are low, and ``pass_out_valid`` is known when
 ``pass_in_valid`` was known in the last four cycles. The registers hold their
 reset values.
 
+The fall of ``m_axi_arvalid`` and ``m_axi_rready`` meets AMBA AXI4 (ARM IHI
+0022), section A3.1.2, under which the reset may be asserted asynchronously
+and a master drives ARVALID low during reset. Both outputs are gated by
+``rst_n`` and by the reset synchronizer's output, so the rise of ``rst_n``
+does not raise them, and they rise only from their registers once the logic
+behind them has left reset.
+
 With ``scan_mode`` high the reset synchronizer passes ``rst_n`` straight
-through, so every edge in the table above comes two edges earlier, and
-``m_axi_arvalid`` and ``m_axi_rready`` fall as soon as ``rst_n`` falls.
+through, so every edge in the table above comes two edges earlier.
+``m_axi_arvalid`` and ``m_axi_rready`` behave as with ``scan_mode`` low.
 
 
 12. Requests that meet

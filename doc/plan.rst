@@ -634,7 +634,8 @@ Edges are counted from the assertion of ``rst_n``.
      - register outputs that fall at the third edge, one edge before their
        logic takes reset
    * - ``m_axi_arvalid``, ``m_axi_rready``
-     - fall at the second edge, gated by the synchronizer output
+     - fall as soon as ``rst_n`` falls, between edges, and are 0 at every
+       edge while it is low
    * - ``core_wvalid``
      - falls at the sixth edge, when the partition takes reset
    * - ``pass_out_*``
@@ -645,6 +646,19 @@ Their ready and acknowledge signals therefore change only at clock edges, since
 a signal that fell between edges could leave the master and the design
 disagreeing about a transfer. The AXI4 interconnect and the cores are reset by
 the same ``rst_n`` and ignore the block's outputs while they are in reset.
+
+``m_axi_arvalid`` and ``m_axi_rready`` are each the AND of their register, the
+synchronizer output and ``rst_n`` itself. This meets AMBA AXI4 (ARM IHI 0022),
+section A3.1.2, under which the reset may be asserted asynchronously and a
+master drives ARVALID low during reset. The path from ``rst_n`` to the two
+outputs is timed within one period, their 300 ps output budget included
+(interface specification, section 2.1). The rise of ``rst_n`` cannot pass the
+gate, because the synchronizer output is still low then, so the outputs rise
+only from their registers once the fetch has left reset. Inside the design a
+read beat is accepted on the ``m_axi_rready`` register and the synchronizer
+output, and no register other than the synchronizer's first takes ``rst_n``. In
+``scan_mode`` the synchronizer output is ``rst_n`` itself, so the two outputs
+behave as in func mode. ``m_axi_araddr`` and ``m_axi_arlen`` are not gated.
 
 12.3 Transfers in flight
 ------------------------

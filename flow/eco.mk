@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk : release 1.2 credit ECO on the release 1.1 databases
+# eco.mk : ECOs of release 1.3 on the release 1.1 databases
 # ============================================================================
 
 # ---------------------------------------------------------------- patched sources
@@ -119,13 +119,40 @@ $(eval $(call eco_view_rules,lpi_part_tt.lib,tt))
 $(eval $(call eco_view_rules,lpi_part_ff.lib,ff))
 lpi_part_eco_views := $(addprefix build/lpi_part_eco/views/lpi_part,.lef _ss.lib _tt.lib _ff.lib)
 
-# ---------------------------------------------------------------- top
-# The top's database does not change: its ECO folder holds copies of release
-# 1.1's final database, DEF and netlists, and its GDS is streamed again with
-# the ECO partition's layout in each instance.
-eco_top_copies := $(addprefix build/socorro_lpi_eco/,final.odb final.def final.v synth.v scan_chains.txt)
+# ---------------------------------------------------------------- patched top
+# The patched top RTL synthesized as release 1.1's top was; this netlist is
+# the reference of the top ECO's equivalence.
+socorro_lpi_eco_rtl := $(addprefix $(eco_src)/,$(socorro_lpi_rtl))
 
-$(eco_top_copies): build/socorro_lpi_eco/%: build/socorro_lpi/%
+build/socorro_lpi_eco/synth.sum: $(socorro_lpi_eco_rtl) constraints/socorro_lpi_func.sdc constraints/lpi_common.sdc tools/synth.tcl
+build/socorro_lpi_eco/synth.sum: command = $(SYNTH) -top socorro_lpi -blackbox lpi_part
+
+build/socorro_lpi_eco/synth.v: build/socorro_lpi_eco/synth.sum
+	@rm -f $@
+	$(SYNTH) -top socorro_lpi -sdc constraints/socorro_lpi_func.sdc -out build/socorro_lpi_eco -blackbox lpi_part \
+	  $(socorro_lpi_eco_rtl) > build/socorro_lpi_eco/synth.log 2>&1 || { tail -n 30 build/socorro_lpi_eco/synth.log; exit 1; }
+	@cat build/socorro_lpi_eco/synth_vt.txt
+
+# ---------------------------------------------------------------- top ECO stage
+# The AXI reset gates on the top's 1.1 final database, timed with the ECO
+# partition's views. The scan chains are 1.1's, since no register changes.
+top_eco_inputs := build/checks/eco_start_socorro_lpi.txt build/socorro_lpi/final.odb flow/socorro_lpi_eco/eco.tcl \
+  flow/socorro_lpi_eco/config.tcl flow/socorro_lpi/config.tcl flow/socorro_lpi/views.tcl flow/socorro_lpi/clock.tcl \
+  $(filter-out %/picture.tcl,$(wildcard flow/common/*.tcl)) $(hooks) $(top_sdc) $(lpi_part_eco_views)
+
+build/socorro_lpi_eco/eco.sum: $(top_eco_inputs)
+build/socorro_lpi_eco/eco.sum: command = $(PNR)
+
+build/socorro_lpi_eco/final.odb build/socorro_lpi_eco/final.def build/socorro_lpi_eco/final.v &: build/socorro_lpi_eco/eco.sum
+	@rm -f build/socorro_lpi_eco/final.odb build/socorro_lpi_eco/final.def build/socorro_lpi_eco/final.v
+	@start=$$(date +%s); \
+	BUILD_DIR=build/socorro_lpi_eco $(PNR) flow/socorro_lpi_eco/eco.tcl > build/socorro_lpi_eco/eco.log 2>&1 \
+	  || { rm -f build/socorro_lpi_eco/final.odb build/socorro_lpi_eco/final.def build/socorro_lpi_eco/final.v; \
+	       tail -n 30 build/socorro_lpi_eco/eco.log; exit 1; }; \
+	echo "eco: wall_s $$(( $$(date +%s) - start ))" >> build/socorro_lpi_eco/eco.log
+	@grep -h "^eco:" build/socorro_lpi_eco/eco.log || true
+
+build/socorro_lpi_eco/scan_chains.txt: build/socorro_lpi/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -142,13 +169,15 @@ build/socorro_lpi_eco/final.gds: build/socorro_lpi_eco/final.gds.sum
 
 # The partition's ECO alone, which CI runs too: its start, the stage, its
 # wiring changes and the list of swept gates.
-.PHONY: eco-partition eco-layout eco-views
+.PHONY: eco-partition eco-top eco-layout eco-views
 eco-partition: build/checks/eco_start_lpi_part.txt build/checks/eco_start_case.txt eco-sources \
   build/lpi_part_eco/synth.v build/lpi_part_eco/final.def build/lpi_part_eco/route_changes.txt \
   build/lpi_part_eco/swept.toml
 
-eco-layout: eco-partition build/checks/eco_start_socorro_lpi.txt \
-  build/lpi_part_eco/final.gds $(eco_top_copies) build/socorro_lpi_eco/final.gds build/checks/eco_top_unchanged.txt
+eco-top: build/checks/eco_start_socorro_lpi.txt eco-sources build/socorro_lpi_eco/synth.v build/socorro_lpi_eco/final.def \
+  build/socorro_lpi_eco/scan_chains.txt build/socorro_lpi_eco/route_changes.txt
+
+eco-layout: eco-partition build/lpi_part_eco/final.gds eco-top build/socorro_lpi_eco/final.gds
 eco-views: $(lpi_part_eco_views)
 
 # ---------------------------------------------------------------- frozen exceptions
@@ -173,8 +202,8 @@ build/checks/route_changes_case.txt: scripts/route_changes.py $(wildcard tests/c
 	grep -q "^FAIL route_changes: clock nets changed, such as clknet_leaf_1_clk" $@.new
 	@mv $@.new $@
 
-build/lpi_part_eco/route_changes.txt: build/lpi_part/final.def build/lpi_part_eco/final.def build/checks/route_changes_case.txt
-	$(ROUTE_CHANGES) build/lpi_part/final.def build/lpi_part_eco/final.def --list build/lpi_part_eco/route_changes_nets.txt \
+build/%_eco/route_changes.txt: build/%/final.def build/%_eco/final.def build/checks/route_changes_case.txt
+	$(ROUTE_CHANGES) build/$*/final.def build/$*_eco/final.def --list build/$*_eco/route_changes_nets.txt \
 	  > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
@@ -188,32 +217,8 @@ build/lpi_part_eco/floorplan_check.txt: build/lpi_part_eco/final.def flow/lpi_pa
 
 check-floorplan: build/lpi_part_eco/floorplan_check.txt
 
-# ---------------------------------------------------------------- the top is unchanged
-# Sign-off's frozen check refuses a final layout that is byte for byte its
-# start, which is what the top's ECO is. This check stands in: the top's ECO
-# database, DEF and netlists are release 1.1's files. It must reject a DEF
-# that differs.
-eco_top_same := final.def final.v synth.v
-
-build/checks/eco_top_unchanged_case.txt: tests/cases/route_changes_start.def tests/cases/route_changes_clock_moved.def
-	@mkdir -p $(@D)
-	! cmp tests/cases/route_changes_start.def tests/cases/route_changes_clock_moved.def > $@.new 2>&1
-	grep -q "differ" $@.new
-	@mv $@.new $@
-
-build/checks/eco_top_unchanged.txt: build/checks/eco_top_unchanged_case.txt build/checks/eco_start_socorro_lpi.txt \
-  $(addprefix build/socorro_lpi/,$(eco_top_same)) $(addprefix build/socorro_lpi_eco/,$(eco_top_same))
-	@mkdir -p $(@D)
-	@rm -f $@.new
-	@for file in $(eco_top_same); do \
-	  cmp build/socorro_lpi/$$file build/socorro_lpi_eco/$$file >> $@.new 2>&1 \
-	    || { cat $@.new; echo "eco: build/socorro_lpi_eco/$$file differs from release 1.1's"; exit 1; }; \
-	  echo "eco: build/socorro_lpi_eco/$$file equals release 1.1's" >> $@.new; \
-	done
-	@mv $@.new $@
-	@cat $@
-
 # ---------------------------------------------------------------- ECO cells by kind
 .PHONY: eco-cells
-eco-cells: build/lpi_part_eco/final.v
+eco-cells: build/lpi_part_eco/final.v build/socorro_lpi_eco/final.v
 	python3 scripts/eco_cells.py build/lpi_part/final.v build/lpi_part_eco/final.v --table build/lpi_part_eco/eco_cells.txt
+	python3 scripts/eco_cells.py build/socorro_lpi/final.v build/socorro_lpi_eco/final.v --top socorro_lpi --table build/socorro_lpi_eco/eco_cells.txt

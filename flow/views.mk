@@ -7,8 +7,8 @@ handoff_levels := lpi_part socorro_lpi
 view_corners   := ss tt ff
 
 # ---------------------------------------------------------------- release
-# Release 1.2 hands off the layouts of the credit ECO: the partition's ECO
-# database and the top's, which is release 1.1's with the ECO partition in it.
+# Release 1.3 hands off the layouts of the ECOs: the partition's credit ECO
+# database and the top's AXI reset ECO database, with the ECO partition in it.
 HANDOFF_PART_BUILD := build/lpi_part_eco
 HANDOFF_TOP_BUILD  := build/socorro_lpi_eco
 

@@ -5,7 +5,7 @@
 PYTHON ?= python3
 
 # ---------------------------------------------------------------- inputs
-# Release 1.2's layouts, as the sign-off of the ECO configurations read them.
+# Release 1.3's layouts, as the sign-off of the ECO configurations read them.
 SIGNOFF_TOP        ?= build/signoff/socorro_lpi-eco
 SIGNOFF_PART       ?= build/signoff/lpi_part-eco
 FINAL_TOP_NETLIST  ?= $(SIGNOFF_TOP)/layout/final.v

@@ -1,11 +1,11 @@
 # ============================================================================
-# socorro_lpi_eco.toml : sign-off of the top with the ECO partition
+# socorro_lpi_eco.toml : sign-off of the top's AXI reset ECO
 # ============================================================================
 
-# The top's logic does not change in release 1.2. It is judged again with
-# the ECO partition's views and layout, and its design file names the
-# patched partition RTL and testbench, which the top's bench simulates. The
-# bumps' feed points are generated from the power grid (make bump-sources).
+# The top's AXI reset ECO is judged with the ECO partition's views and
+# layout. Its design file names the patched RTL and testbench, which make
+# applies to a copy under build/eco/src. The bumps' feed points are
+# generated from the power grid (make bump-sources).
 include  = ["signoff/socorro_lpi.limits.toml", "signoff/socorro_lpi_bumps.toml"]
 name     = "socorro_lpi-eco"
 design   = "design_eco.json"
@@ -103,21 +103,21 @@ patch = "tests/cases/bench_staging_read_bit.patch"
 fails = "bench"
 
 # ----------------------------------------------------------------- frozen
-# The ECO starts from release 1.1's final layout of the top and changes
-# none of it: only the GDS, which holds the partitions' layouts, is new.
-# The check stops on a final DEF that is byte for byte its start, so it
-# stands open in signoff/pending, and make's eco_top_unchanged check holds
-# the top's files to release 1.1's.
+# The ECO starts from release 1.1's final layout of the top and keeps its
+# pins, their order, the outline, every start cell in its place and the
+# clock tree. It adds one gate for each AXI handshake output and removes
+# nothing.
 [frozen]
 start = "$start"
-keep  = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
+keep  = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # ------------------------------------------------------------------ goals
 # The strip keeps release 1.1's outline and goals: power at TT within
 # 333.5 mW with the ECO partitions, and the top's own logic (its clock tree,
-# registers and combinational cells) within 25.8 mW, as its logic does not
-# change. The top's layout changes in nothing, which make checks file by
-# file, since sign-off's frozen check gives no figures for it.
+# registers and combinational cells) within 25.8 mW. The ECO adds two gates,
+# removes, resizes and moves no cell, and reroutes only the five nets whose
+# pins change: the two new ones, the two old handshake nets and rst_n's
+# buffered net.
 [[goal]]
 figure = "die_area_um2"
 max    = 130127
@@ -130,3 +130,23 @@ max    = 333.5
 figure = "own_logic_power_mw"
 value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 max    = 25.8
+
+[[goal]]
+figure = "cells_added"
+max    = 2
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 5

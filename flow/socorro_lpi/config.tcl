@@ -199,8 +199,8 @@ set hold_margin         2
 # to 20 ps at every stage.
 set setup_margin        20
 
-# Flat timing reads the host bus into u_part0 against a later reference than
-# the top's own registers give (constraints, host bus).
+# The host bus into u_part0 is repaired against a budget this much larger,
+# which it keeps as setup margin (constraints, host bus).
 set host_bus_flow_margin 35
 
 # On extracted wires the hold margin shrinks to what sign-off needs, since
