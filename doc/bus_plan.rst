@@ -21,7 +21,7 @@ its registers. Cycles count the registers that a bit passes at both levels, and 
 bus the edges from the staging SRAM read to the cores of ``u_part3``, as the broadcast depth check
 counts them.
 
-The figures come from the layouts of run 012, built from commit 99c803b, as their sign-off runs
+The figures come from the layouts of run 015, built from commit 9978816, as their sign-off runs
 exported them: the final netlist, the DEF and the SS and FF parasitics of each level. Slack is the
 worst of all func-mode paths through the bus pins of the partition instances, from flat sessions of
 both levels with those parasitics and propagated clocks, setup at the slow corner (SS cells) and
@@ -51,8 +51,8 @@ The long buses are listed below, with slack in ps.
      - M6 49%, M4 41%, M2 8%, M3 1%, M5 1%
      - ``u_part0``, ``u_part1``, ``u_part2``, ``u_part3``
      - 4
-     - 58.33
-     - 0.56
+     - 58.52
+     - 0.50
    * - broadcast bus
      - 208
      - ``u_bcast_root.bc_*_q`` (208) at the top, ``u_station.out_*`` (208) in each partition
@@ -61,8 +61,8 @@ The long buses are listed below, with slack in ps.
      - M6 52%, M5 21%, M4 14%, M3 10%, M2 4%
      - ``u_part0``, ``u_part1``, ``u_part2``
      - 7
-     - 102.96
-     - 30.50
+     - 102.91
+     - 30.31
    * - core ports of ``u_part0``
      - 2320
      - none at the top, ``g_port[*].u_port.core_*`` (2304), ``g_port[*].u_port.credit_pulse`` (16) in each partition
@@ -71,8 +71,8 @@ The long buses are listed below, with slack in ps.
      - M5 49%, M3 31%, M4 9%, M2 8%, M6 3%
      - none
      - 1
-     - 77.32
-     - 6.95
+     - 37.73
+     - 6.77
    * - core ports of ``u_part1``
      - 2320
      - none at the top, ``g_port[*].u_port.core_*`` (2304), ``g_port[*].u_port.credit_pulse`` (16) in each partition
@@ -81,8 +81,8 @@ The long buses are listed below, with slack in ps.
      - M5 49%, M3 31%, M4 9%, M2 8%, M6 3%
      - none
      - 1
-     - 90.26
-     - 14.71
+     - 55.25
+     - 14.73
    * - core ports of ``u_part2``
      - 2320
      - none at the top, ``g_port[*].u_port.core_*`` (2304), ``g_port[*].u_port.credit_pulse`` (16) in each partition
@@ -91,8 +91,8 @@ The long buses are listed below, with slack in ps.
      - M5 49%, M3 31%, M4 9%, M2 8%, M6 3%
      - none
      - 1
-     - 95.55
-     - 16.02
+     - 59.84
+     - 16.04
    * - core ports of ``u_part3``
      - 2320
      - none at the top, ``g_port[*].u_port.core_*`` (2304), ``g_port[*].u_port.credit_pulse`` (16) in each partition
@@ -101,8 +101,8 @@ The long buses are listed below, with slack in ps.
      - M5 49%, M3 31%, M4 9%, M2 8%, M6 3%
      - none
      - 1
-     - 115.69
-     - 14.58
+     - 93.92
+     - 14.41
    * - south band of ``u_part0``
      - 89
      - ``u_registers.*_stage_q`` (176), ``u_reset_tree.part_stage_*`` (2) at the top, ``reset`` (1), ``u_regs.enable`` (16), ``u_regs.stat_*`` (72) in each partition
@@ -111,8 +111,8 @@ The long buses are listed below, with slack in ps.
      - M5 62%, M3 28%, M4 6%, M2 3%, M6 1%
      - none
      - 3
-     - 291.34
-     - 22.68
+     - 291.84
+     - 22.74
    * - south band of ``u_part1``
      - 89
      - ``u_registers.*_stage_q`` (176), ``u_reset_tree.part_stage_*`` (2) at the top, ``reset`` (1), ``u_regs.enable`` (16), ``u_regs.stat_*`` (72) in each partition
@@ -121,8 +121,8 @@ The long buses are listed below, with slack in ps.
      - M5 62%, M3 28%, M4 6%, M2 3%, M6 1%
      - none
      - 3
-     - 172.85
-     - 19.48
+     - 173.24
+     - 19.54
    * - south band of ``u_part2``
      - 89
      - ``u_registers.*_stage_q`` (176), ``u_reset_tree.part_stage_*`` (2) at the top, ``reset`` (1), ``u_regs.enable`` (16), ``u_regs.stat_*`` (72) in each partition
@@ -131,8 +131,8 @@ The long buses are listed below, with slack in ps.
      - M5 62%, M3 28%, M4 6%, M2 3%, M6 1%
      - none
      - 3
-     - 140.20
-     - 27.74
+     - 140.64
+     - 27.80
    * - south band of ``u_part3``
      - 89
      - ``u_registers.*_stage_q`` (176), ``u_reset_tree.part_stage_*`` (2) at the top, ``reset`` (1), ``u_regs.enable`` (16), ``u_regs.stat_*`` (72) in each partition
@@ -141,8 +141,8 @@ The long buses are listed below, with slack in ps.
      - M5 62%, M3 28%, M4 6%, M2 3%, M6 1%
      - none
      - 3
-     - 84.03
-     - 21.14
+     - 84.47
+     - 21.19
 
 2. Not measured
 ===============

@@ -1500,18 +1500,19 @@ the release 1.1 layouts of runs 010 (partition) and 011 (top), with
 release 1.0's where a sentence compares them.
 
 
-21. Release 1.2: credit ECO
-===========================
+21. ECOs on the release 1.1 databases
+=====================================
 
-Release 1.2 changes the credit error of the 64 core ports to the exact rule
-of section 9 and nothing else. The pins, their timing, the register map, the
-port budgets and the outlines of both levels stay as in release 1.1 (release
-commit 99c803b). The change is made as a functional ECO of the partition on
-the signed-off 1.1 databases, so that 1.1 stays buildable and its closed
-layouts are kept.
+Releases 1.2 and 1.3 change the design by functional ECOs on the signed-off
+1.1 databases (release commit 99c803b), so that 1.1 stays buildable and its
+closed layouts are kept. Release 1.2 changes the credit error of the 64 core
+ports to the exact rule of section 9, in the partition. Release 1.3 adds the
+AXI4 reset rule of section 12.2 to ``m_axi_arvalid`` and ``m_axi_rready``, at
+the top. The pins, the register map, the port budgets and the outlines of
+both levels stay as in 1.1.
 
-21.1 Rule
----------
+21.1 Rules
+----------
 
 A pulse seen at the pin in a cycle with C = 8 and w = 0 is always dropped and
 sets the core's ``CREDIT`` bit, whatever the port writes in the cycles that
@@ -1519,21 +1520,26 @@ follow. After such a pulse and a later write the count is 7. The port
 applies it through the sum rule of section 9, which needs no new register, so
 the scan chains, the clock tree and the port's registers are those of 1.1.
 
+``m_axi_arvalid`` and ``m_axi_rready`` are gated by ``rst_n`` as well as by
+the synchronizer output (section 12.2). The gate adds no register, and the
+fetch unit's own use of ``m_axi_rready`` keeps the ungated term.
+
 21.2 Sources
 ------------
 
 The frozen RTL, the locked bench and the 1.1 flow scripts are not changed,
 and make still rebuilds the 1.1 databases from them byte for byte. Before the
-ECO starts, make checks the SHA-256 sums of both levels' final DEFs against
+ECOs start, make checks the SHA-256 sums of both levels' final DEFs against
 ``eco/start_layouts.sha256`` and stops on a difference. The RTL, model and
-bench changes of 1.2 are patches in ``eco/``, which make applies in name
-order to a copy of ``rtl/``, ``tb/``, ``model/``, ``tests/`` and ``sim/``
-under ``build/eco/src``. The RTL patch touches the credit terms of
-``lpi_core_port`` alone.
+bench changes are patches in ``eco/``, which make applies in name order to a
+copy of ``rtl/``, ``tb/``, ``model/``, ``tests/`` and ``sim/`` under
+``build/eco/src``. The RTL patches touch the credit terms of
+``lpi_core_port`` and the handshake outputs of ``lpi_fetch`` with the
+``rst_n`` connection to it in ``socorro_lpi``.
 
-The patched RTL is synthesized as the 1.1 partition was. That netlist is the
-reference of the ECO's equivalence check, and the ECO layout's netlist must
-be equivalent to it.
+The patched RTL of each level is synthesized as the 1.1 level was. That
+netlist is the reference of the level's equivalence check, and the ECO
+layout's netlist must be equivalent to it.
 
 21.3 Cuts and patch
 -------------------
@@ -1569,8 +1575,8 @@ committed as the removed cells of the ECO's sign-off
 (``signoff/lpi_part_eco_swept.toml``), which sign-off holds equal to the
 list that the stage builds.
 
-21.4 ECO stage
---------------
+21.4 Partition ECO stage
+------------------------
 
 The stage (``flow/lpi_part_eco/eco.tcl``) runs after the 1.1 layout, on the
 partition's 1.1 final database, in the steps below.
@@ -1589,18 +1595,30 @@ partition's 1.1 final database, in the steps below.
 
 The spacing rule is needed because with plain spacing a new wire beside a
 clock net delayed the pass station's clock by 1.9 ps at FF, more than the
-flat hold margin. Make compares the wiring of the ECO layout with 1.1's, net
+flat hold margin. Make compares the wiring of each ECO layout with 1.1's, net
 by net, and fails if the wires of a clock net have changed. The partition's
 hand-off views (abstract, Liberty at SS, TT and FF, netlist and parasitics)
 are then written again from the ECO database, in the same way as for 1.1.
 
-The top's logic does not change, and its database is 1.1's. Only its GDS,
-which holds the partitions', is streamed again. The top is signed off again
-on its own ECO configuration with the ECO partition's views, and its design
-file names the patched partition RTL and bench, because the top's bench
-simulates the partition from its RTL.
+21.5 Top ECO stage
+------------------
 
-21.5 What the ECO keeps
+The top's stage (``flow/socorro_lpi_eco/eco.tcl``) runs on the top's 1.1
+final database and times it with the ECO partition's views. Each of the two
+outputs keeps its port buffer. One ``AND2x2`` gate is put between the old
+handshake net and the buffer's input, and its second input joins the net
+that ``rst_n``'s input buffer drives to the synchronizer. The old net keeps
+its other loads, so the fetch unit's beat accept is unchanged. The gates are
+placed beside the west pins with every start cell locked, the five touched
+nets are rerouted with the clock nets held, and fill is added. The top's
+hand-off views are then written from the ECO database.
+
+The path from ``rst_n`` to the two outputs is bounded by the pin's one-period
+``set_max_delay``, with the outputs' 300 ps budget counted in it (interface
+specification, section 2.1). Hold is not checked on it, as on every path from
+``rst_n``, because ``rst_n`` has no clock.
+
+21.6 What the ECOs keep
 -----------------------
 
 Each level's ECO configuration has the same limits as 1.1 and a ``[frozen]``
@@ -1611,33 +1629,31 @@ Level          Kept                                        Changed
 =============  ==========================================  ===============================================
 ``lpi_part``   pins, pin order, outline, placement of      credit terms of the 16 ports, wires of the
                every start cell, clock tree                touched nets, fill, GDS and hand-off views
-top            netlist, placement, pins, pin order,        GDS
-               outline, clock tree
+top            pins, pin order, outline, placement of      two gates at the AXI4 handshake outputs, wires
+               every start cell, clock tree                of the touched nets, fill, GDS and hand-off
+                                                           views
 =============  ==========================================  ===============================================
 
-The top's final DEF is release 1.1's byte for byte, and sign-off's frozen
-check stops on a final layout that equals its start. Make therefore also
-holds the top's DEF, netlist and synthesized netlist to 1.1's files, whose
-SHA-256 it checks against run 012's.
-
 No spare cells are added. With tied inputs and open outputs they would serve
-no function of the design, and at the top they would break the netlist and
-placement that are kept.
+no function of the design.
 
-21.6 Goals
+21.7 Goals
 ----------
 
-The ECO's own goals are listed below, each with its reason.
+The ECOs' own goals are listed below, each with its reason.
 
 ======================  ==================================================  ========================================
 Goal                    Value                                               Reason
 ======================  ==================================================  ========================================
-cells added             752, 47 in each port                                the patch and its reset buffer only
-cells removed           the 653 swept gates of the committed list           the old credit terms only
+cells added             752 in the partition, 47 in each port, and 2 at     the patches and the partition's reset
+                        the top                                             buffers only
+cells removed           the 653 swept gates of the committed list in the    the old credit terms only
+                        partition, none at the top
 start cells moved       none                                                the 1.1 placement is kept
-nets rerouted           at most 2,000: the nets whose pins changed, the     the 1.1 wiring is kept
-                        patch's own and neighbours moved aside, no clock
-                        net
+nets rerouted           at most 2,000 in the partition: the nets whose      the 1.1 wiring is kept
+                        pins changed, the patch's own and neighbours
+                        moved aside, no clock net; 5 at the top, the nets
+                        whose pins changed
 die area                unchanged, 23,925.8 um\ :sup:`2` for the partition  outlines are kept
                         and 130,126 um\ :sup:`2` for the strip
 partition power at TT   within 0.5% of 1.1's 69.34 mW                       16 small terms change, and no register
@@ -1650,20 +1666,22 @@ the SLVT share, every scan chain shifting, partition utilization within
 55.0 to 57.0%, the bus plan matched, and mutants and coverage on the patched
 design at least as in 1.1.
 
-21.7 Hold
+21.8 Hold
 ---------
 
 Hold at FF has almost no margin to lose. In 1.1 flat hold stands at
 +0.56 ps on the host bus into ``u_part0``, so a route change that adds about
-1 ps to the pass station's clock breaks it, and the top's netlist is frozen.
-The ECO route therefore holds the clock nets and spaces the long new nets
-(section 21.4), and flat timing on the ECO layouts gates the release.
+1 ps to the pass station's clock breaks it. The ECO routes therefore hold the
+clock nets, the partition's spaces its long new nets (section 21.4), and flat
+timing on the ECO layouts gates the release.
 
-On the ECO layouts of run 013 the partition's hold at FF reads +3.16 ps
-(1.1: +3.12 ps), the top's +0.64 ps as in 1.1, and flat hold +0.50 ps on
-the host bus into ``u_part0``, so no top stage was needed.
+On the ECO layouts (runs 013 and 015) the partition's hold at FF reads
++3.16 ps (1.1: +3.12 ps), the top's +0.64 ps as in 1.1, and flat hold
++0.50 ps on the host bus into ``u_part0``, so no top hold stage was needed.
+The top's two gates lengthen the hold paths into ``m_axi_arvalid`` and
+``m_axi_rready``, which keep more than 75 ps of hold slack at FF.
 
-If flat hold or the top's own hold fails, the top may take one stage limited
-to hold-delay cells on the failing ``pass_in_`` inputs. Those cells are
-listed as exceptions of the top's ``[frozen]`` table, with the reason. No
-other change to the top is allowed.
+If flat hold or the top's own hold fails, the top may take one more stage,
+limited to hold-delay cells on the failing ``pass_in_`` inputs. Those cells
+are listed as exceptions of the top's ``[frozen]`` table, with the reason.
+No other change to the top beyond the gates of section 21.5 is allowed.

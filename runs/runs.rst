@@ -44,12 +44,20 @@ Run   Level         Stage        WNS        TNS       Hold      Overflow  DRC   
 013   lpi_part      ECO (I)      +10.78     0         +6.48     0         0      55.8%        adopted: long new nets spaced
 013   lpi_part      sign-off     +0         0         +3.16     0         0      55.8%        all but grid; fill fix, record
 013   socorro_lpi   sign-off     +0         0         +0.64     0         0      38.3% (top)  open: frozen (tool), record
+015   socorro_lpi   ECO          -9.23      -21.2     +3.31     0         0      n/a          2 gates; core_wvalid, own timer
+015   lpi_part      sign-off     +0         0         +3.16     0         0      55.8%        SIGNOFF PASS; pace case, 28/30
+015   socorro_lpi   sign-off     +0         0         +0.64     0         0      38.3% (top)  SIGNOFF PASS, --record
 ====  ============  ===========  =========  ========  ========  ========  =====  ===========  ================================
 
 Run 013 is release 1.2's credit ECO on the 1.1 databases
 (``013_credit_eco.rst``); its ECO rows give the stage's own timing on
 extracted wires (setup of the flops at SS), and run 014 is the release
-procedure of 1.2 (``014_release_1_2.rst``). Run 010 lays out release 1.1; its record is ``010_release_1_1.rst``, and
+procedure of 1.2 (``014_release_1_2.rst``). Run 015 is release 1.3's AXI4
+reset ECO of the top and the sign-off of both levels in the working tree
+(``015_axi_reset_eco.rst``); its ECO row gives the stage's own timing on
+extracted wires, whose setup misses lie on ``core_wvalid`` outputs that the
+stage does not touch and that sign-off passes. Run 016 is the release
+procedure of 1.3 (``016_release_1_3.rst``). Run 010 lays out release 1.1; its record is ``010_release_1_1.rst``, and
 the rows above are the attempts that decided something, with their
 figures. Run 011 closes the top's IR drop on the 1.1 layouts and
 signs the top off (``011_top_ir.rst``); run 012 is the release procedure of

@@ -49,17 +49,17 @@ socorro_lpi,wire_length_um,559120
 socorro_lpi-eco,bench_block_cycles,128
 socorro_lpi-eco,bench_passthrough_cycles,4
 socorro_lpi-eco,bench_replay_block_cycles,128
-socorro_lpi-eco,cell_area_um2,4778.9
+socorro_lpi-eco,cell_area_um2,4779.08
 socorro_lpi-eco,core_area_um2,128051
 socorro_lpi-eco,die_area_um2,130126
-socorro_lpi-eco,excepted_endpoints,40
+socorro_lpi-eco,excepted_endpoints,44
 socorro_lpi-eco,exceptions,8
 socorro_lpi-eco,hold_slack_ns,0.00064
 socorro_lpi-eco,max_delays_ns,5.66667
-socorro_lpi-eco,own_logic_power_mw,25.2378
+socorro_lpi-eco,own_logic_power_mw,25.2389
 socorro_lpi-eco,period_ns,0.666667
-socorro_lpi-eco,power_mw,332.275
+socorro_lpi-eco,power_mw,332.276
 socorro_lpi-eco,setup_slack_ns,0
-socorro_lpi-eco,synth_cells,16265
+socorro_lpi-eco,synth_cells,16244
 socorro_lpi-eco,timed_endpoints,53069
-socorro_lpi-eco,wire_length_um,559120
+socorro_lpi-eco,wire_length_um,559141
