@@ -22,10 +22,12 @@ in run 009, which run 008 had rebuilt byte for byte from a clean checkout.
 The scan, power and DRC figures of sections 5 to 8 are those of release 1.0
 (run 007).
 
-Release 1.2 changes only the credit error of the core ports (section 10.4),
-by an ECO of the partition's 1.1 layout. Its outline, pins, pin map, clock
-pin and the port budgets of its timing views are those of release 1.1, so the
-1.1 figures below hold for it.
+Release 1.3 changes the credit error of the core ports (section 10.4), by
+an ECO of the partition's 1.1 layout, and the reset behaviour of
+``m_axi_arvalid`` and ``m_axi_rready`` (section 4), by an ECO of the top's
+1.1 layout. Its outline, pins, pin map, clock pin and the port budgets of
+its timing views are those of release 1.1, so the 1.1 figures below hold
+for it.
 
 The outline of the strip is listed below, in um from its south-west corner.
 
@@ -493,10 +495,10 @@ without its driving cells, since a driving cell on ``clk`` would add its
 delay to every arc of the view. Each view is then read back in the timing
 tool, and each GDS merged with its cells, before the hand-off is complete.
 
-Release 1.2 hands off the same files. The partition's GDS, netlist,
-abstract, timing views and parasitics are written from its ECO database, and
-its abstract keeps the pins and outline of 1.1. The top's database is that of
-1.1, so its netlist and abstract are unchanged. Its GDS is streamed again
-with the ECO partition in each instance, and its timing views are written
-again, since each reads the partition's view of the same corner. The SDC
-files, and with them the port budgets of every timing view, are those of 1.1.
+Release 1.3 hands off the same files, each written from the ECO database
+of its level. The partition's abstract keeps the pins and outline of 1.1,
+and so does the top's, whose netlist holds the two AXI4 reset gates in
+addition to 1.1's cells. The top's GDS holds the ECO partition in each
+instance, and its timing views read the partition's view of the same
+corner. The SDC files, and with them the port budgets of every timing view,
+are those of 1.1; only comments changed in the top's functional SDC.

@@ -1491,7 +1491,7 @@ gap.
 
 The RTL is frozen at commit 9658a5f, the last change to ``rtl/``. A later
 change needs a reason from a report, a review finding or a failing test.
-Release 1.2 leaves ``rtl/`` as frozen. Its credit change is a patch in
+Releases 1.2 and 1.3 leave ``rtl/`` as frozen. Their changes are patches in
 ``eco/`` that make applies to a copy of the sources (section 21), so the
 frozen RTL still builds release 1.1.
 
