@@ -21,7 +21,7 @@ its registers. Cycles count the registers that a bit passes at both levels, and 
 bus the edges from the staging SRAM read to the cores of ``u_part3``, as the broadcast depth check
 counts them.
 
-The figures come from the layouts of run 015, built from commit 9978816, as their sign-off runs
+The figures come from the layouts of run 016, built from commit 5677d0f, as their sign-off runs
 exported them: the final netlist, the DEF and the SS and FF parasitics of each level. Slack is the
 worst of all func-mode paths through the bus pins of the partition instances, from flat sessions of
 both levels with those parasitics and propagated clocks, setup at the slow corner (SS cells) and

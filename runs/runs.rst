@@ -47,6 +47,8 @@ Run   Level         Stage        WNS        TNS       Hold      Overflow  DRC   
 015   socorro_lpi   ECO          -9.23      -21.2     +3.31     0         0      n/a          2 gates; core_wvalid, own timer
 015   lpi_part      sign-off     +0         0         +3.16     0         0      55.8%        SIGNOFF PASS; pace case, 28/30
 015   socorro_lpi   sign-off     +0         0         +0.64     0         0      38.3% (top)  SIGNOFF PASS, --record
+016   lpi_part      release      +0         0         +3.16     n/a       0      55.8%        SIGNOFF PASS, release bars
+016   socorro_lpi   release      +0         0         +0.64     0         0      38.3% (top)  SIGNOFF PASS, release bars
 ====  ============  ===========  =========  ========  ========  ========  =====  ===========  ================================
 
 Run 013 is release 1.2's credit ECO on the 1.1 databases

@@ -51,11 +51,13 @@ the working tree's sign-off of 1.3 in
 [runs/015_axi_reset_eco.rst](runs/015_axi_reset_eco.rst), and the release
 procedure in [runs/016_release_1_3.rst](runs/016_release_1_3.rst).
 
-In the working tree (run 015, at commit 9978816) both ECO configurations
-gave SIGNOFF PASS: `lpi_part-eco` in a full run (31 checks) with bench,
-coverage and mutants run again on the final bench, and `socorro_lpi-eco`
-in a full run with `--record` (31 checks, frozen and levels among them).
-The release procedure from a clean clone is run 016.
+Release 1.3 is signed off at both levels. From a clean clone of the
+release commit 5677d0f (run 016), `make signoff` rebuilt the 1.1 layouts
+with run 012's SHA-256, applied the patches, ran both ECO stages (final
+DEFs equal to run 015's) and gave `SIGNOFF PASS lpi_part-eco` (31 checks)
+and `SIGNOFF PASS socorro_lpi-eco` (32 checks), with the project's own
+checks and the bus plan passing; `make release` then gave SIGNOFF PASS at
+both levels with `--release`, and `make views` passed its 17 load checks.
 
 The ECOs' figures (sign-off's frozen check, the project's `route_changes.py`
 and `eco_cells.py` against 1.1's final layouts; partition run 013, top run
@@ -69,6 +71,7 @@ and `eco_cells.py` against 1.1's final layouts; partition run 013, top run
 | Hold slack at FF, sign-off | +3.12 ps | +3.16 ps | +0.64 ps | +0.64 ps |
 | Power at TT, sign-off | 69.338 mW | 69.349 mW | strip 332.231 mW | strip 332.276 mW |
 | Wire length, sign-off | 594,152 um | 598,388 um | 559,120 um | 559,141 um |
+
 Flat timing across both levels reads as on 1.2's layouts: hold at FF
 +0.50 ps on the host bus into `u_part0` (1.1: +0.56 ps) and host-bus setup
 +58.52 ps at SS (1.1: +58.33 ps). The path from `rst_n` to each handshake
@@ -85,7 +88,9 @@ bench) rebuilds 1.0.
 ## Targets and results
 
 The table holds the specification's targets against the figures of the 1.3
-layouts (run 015, working tree at commit 9978816). The RTL is the frozen
+layouts (run 015, working tree at commit 9978816, whose layouts and sign-off
+figures the release procedure of run 016 rebuilt from a clean clone of
+5677d0f). The RTL is the frozen
 RTL of commit 9658a5f with the patches of `eco/`. Setup is at the slow
 corner and hold at the fast corner. Each figure names the run and the check
 that gave it.
@@ -101,7 +106,7 @@ that gave it.
 | Pass-through bus | exactly 4 cycles | 4 | bench `passthrough_cycles`, run 015 |
 | One 2 KB block to all 64 cores | 128 cycles | 128, also with replay | bench `block_cycles`, run 015 |
 | Exact credit error | a pulse at C = 8 with no write sets the core's bit, whatever follows | every credit case on every port of every partition passes; the 1.1 RTL fails the first case | bench `+test=credit` at both levels, runs 013 and 015 |
-| Mutants caught, all and control | at least 85% and 70%, and as in 1.1 | top 28 of 30 and 19 of 20, partition 28 of 30 and 19 of 20, as 1.1 | `signoff` mutants, run 015 |
+| Mutants caught, all and control | at least 85% and 70%, and as in 1.1 | top 28 of 30 and 19 of 20, partition 28 of 30 and 19 of 20, as 1.1; by the top's bench alone, which a release counts, the partition's are 26 of 30 (86.7%) and 19 of 20 | `signoff` mutants, runs 015 and 016 |
 | RTL coverage, lines and branches | 90% each, and as in 1.1 | partition 100% and 100%, top 99.53% and 99.38% (as 1.1) | `signoff` coverage, run 015 |
 | Port budgets and edges | as specified | in the SDC; pin sides pass | `signoff` sdc, `scripts/check_floorplan.py` |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | as specified | `signoff` routing, `scripts/check_floorplan.py` |
@@ -115,14 +120,15 @@ that gave it.
 | Hold buffers at the top | at most 3,817 | 1,081, as 1.1 | `make repair-cells` on 1.1; the top's ECO adds none |
 | SRAMs | 19 | 19 (4 in each partition, 3 at the top) | netlists |
 | Scan | 16 chains through every level | 16 chains, each shifts at least 66,969 random bits after a flush (the chains are 1.1's) | `scripts/scan_shift.py` on the final netlists, run 015 |
-| DRC | no class of error beyond a stock block's | partition: sign-off's draw and four more (`--seed` 1 to 4, run 013, on the layout that 1.3 keeps), each 51 of 255 windows, 0 judged markers; top: sign-off's draw of 274 of 1,368 windows without a judged marker (run 015), and extra draws with `--seed` 1 and 2 running at this commit | `signoff` drc, runs 013 and 015 |
+| DRC | no class of error beyond a stock block's | partition: sign-off's draw and four more (`--seed` 1 to 4, run 013, on the layout that 1.3 keeps), each 51 of 255 windows, 0 judged markers; top: sign-off's draw of 274 of 1,368 windows without a judged marker (run 015), and four more (`--seed` 1 to 4), each 274 of 1,368 windows, 0 judged markers (run 015) | `signoff` drc, runs 013 and 015 |
 
 ## Status
 
-- **Signed off in the working tree (run 015):** `SIGNOFF PASS lpi_part-eco`
-  and `SIGNOFF PASS socorro_lpi-eco`, 31 checks each
-  (`runs/excerpts/015_*`). The release procedure is run 016. Releases 1.1
-  (99c803b) and 1.0 (22e3149) stay signed off.
+- **Signed off:** release 1.3, release commit 5677d0f (run 016):
+  `SIGNOFF PASS lpi_part-eco` (31 checks) and `SIGNOFF PASS socorro_lpi-eco`
+  (32 checks) in `make signoff`, and both again with `--release`
+  (`runs/excerpts/016_*`). Later commits change only documents and run
+  records. Releases 1.1 (99c803b) and 1.0 (22e3149) stay signed off.
 - **Closed on the 1.3 layouts (run 015):** both ECO stages keep every start
   cell in place and every clock wire as it was (sign-off's frozen check at
   both levels: pins, pin order, outline, placement and clock tree; the
@@ -135,8 +141,9 @@ that gave it.
   bench at both levels, which fails on the 1.2 RTL in the reset run and on
   the 1.1 RTL in the credit run; the partition's surviving mutant of 1.2,
   caught by the bench's replay pace case; the hand-off views with their 17
-  load checks; the bus plan generated from the 1.3 layouts and held to the
-  specification's table.
+  load checks; the bus plan generated from the release layouts (run 016,
+  commit 5677d0f) and held to the specification's table; the top's four
+  extra DRC draws.
 - **CI:** `.ci/run` passed in a clean clone of commit 9978816 with an empty
   HOME, in 21 min 25 s on a machine shared with sign-off runs. It runs the
   patched design's bench, coverage and mutants, both levels through detailed
@@ -145,9 +152,9 @@ that gave it.
   1.1 layouts' GDS, the ECOs' GDS, the top's views and every sign-off run but
   the bench's.
 - **Open, with their figures:**
-  - DRC is sampled: sign-off draws a fifth of the windows. The partition's
-    four extra draws (`--seed` 1 to 4, run 013, on the layout that 1.3
-    keeps) found no judged marker; the top's extra draws with `--seed` 1 and 2 were running at this commit, and 3 and 4 had not been started.
+  - DRC is sampled: sign-off draws a fifth of the windows, and each level
+    took four more draws (`--seed` 1 to 4; partition run 013 on the layout
+    that 1.3 keeps, top run 015), all without a judged marker.
   - Hold margins stay thin: partition +3.16 ps, top +0.64 ps, flat +0.50 ps
     (1.1: +3.12, +0.64, +0.56).
   - The top's ECO stage reads setup misses of up to 9.23 ps on three
