@@ -72,3 +72,7 @@ mutants 28 of 30 and 19 of 20 at each level. A release counts the
 partition's mutants by the top's bench alone, which catches 26 of its 30
 (86.7%) and 19 of 20; the replay pace case is in the partition's own bench
 and does not count there.
+
+``.ci/run`` then passed in a clean clone of commit 02ed738, the commit that
+added this result, with an empty HOME in 14 min 26 s; both ECO stages and
+the four equivalence proofs ran in it.

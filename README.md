@@ -120,7 +120,7 @@ that gave it.
 | Hold buffers at the top | at most 3,817 | 1,081, as 1.1 | `make repair-cells` on 1.1; the top's ECO adds none |
 | SRAMs | 19 | 19 (4 in each partition, 3 at the top) | netlists |
 | Scan | 16 chains through every level | 16 chains, each shifts at least 66,969 random bits after a flush (the chains are 1.1's) | `scripts/scan_shift.py` on the final netlists, run 015 |
-| DRC | no class of error beyond a stock block's | partition: sign-off's draw and four more (`--seed` 1 to 4, run 013, on the layout that 1.3 keeps), each 51 of 255 windows, 0 judged markers; top: sign-off's draw of 274 of 1,368 windows without a judged marker (run 015), and four more (`--seed` 1 to 4), each 274 of 1,368 windows, 0 judged markers (run 015) | `signoff` drc, runs 013 and 015 |
+| DRC | no class of error beyond a stock block's | partition: sign-off's draw and four more (`--seed` 1 to 4, run 013, on the layout that 1.3 keeps), each 51 of 255 windows, 0 judged markers; top: sign-off's draw and four more (`--seed` 1 to 4, run 015), each 274 of 1,368 windows, 0 judged markers | `signoff` drc, runs 013 and 015 |
 
 ## Status
 
@@ -144,8 +144,9 @@ that gave it.
   load checks; the bus plan generated from the release layouts (run 016,
   commit 5677d0f) and held to the specification's table; the top's four
   extra DRC draws.
-- **CI:** `.ci/run` passed in a clean clone of commit 9978816 with an empty
-  HOME, in 21 min 25 s on a machine shared with sign-off runs. It runs the
+- **CI:** `.ci/run` passed in a clean clone of commit 02ed738 with an empty
+  HOME, in 14 min 26 s (and of 9978816 in 21 min 25 s, beside sign-off
+  runs). It runs the
   patched design's bench, coverage and mutants, both levels through detailed
   routing, both ECO stages with their wiring checks, and the equivalence of
   both ECO layouts with the patched RTL. It leaves to `make signoff` the
@@ -159,7 +160,10 @@ that gave it.
     (1.1: +3.12, +0.64, +0.56).
   - The top's ECO stage reads setup misses of up to 9.23 ps on three
     `core_wvalid` outputs with its own timer, where sign-off's slack check
-    and flat timing pass (flat: +37.73 ps); not traced further.
+    and flat timing pass (flat: +37.73 ps); not traced further. The core
+    ports' flat setup slack has been 21.8 to 39.6 ps lower than in 1.1's bus
+    plan since the partition's credit ECO (`u_part0`: 37.73 against
+    77.32 ps at SS); the cause within the ECO was not traced.
   - Mutants: two of each level's 30 and one of each level's 20 control
     mutants survive, all in the replay scheduler (run 015). Bench
     weaknesses as run 009 left them. SRAM power and IR are estimates
